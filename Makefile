@@ -1,0 +1,18 @@
+# Irvine-LPU build
+
+BUILD ?= build
+LANES ?= 4
+THREADS ?= 4
+
+.PHONY: all model
+all:
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include tb/bench.mk
+-include flow/flow.mk
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
