@@ -109,8 +109,8 @@ scan_out             17    out    Scan chain outputs
 Valid and ready transfers follow the usual rule. A transfer happens at a
 rising edge of ``clk`` at which valid and ready are both high. The upstream
 keeps ``hdr_valid`` and ``hdr_data`` (and the attribute write signals) stable
-until the transfer. ``hdr_ready`` and ``attr_wr_ready`` are register outputs
-and never depend on the valid input in the same cycle.
+until the transfer. ``hdr_ready`` and ``attr_wr_ready`` are driven from
+registers and never depend on the valid input in the same cycle.
 
 Header format
 -------------
@@ -187,7 +187,8 @@ These transfers get the two-cycle ERROR response and have no effect: any
 address not in the table above, a write to ID or STATUS, a transfer wider
 than 32 bits (``ahb_hsize`` above 2), a transfer whose address is not aligned
 to its size, and a table read while the core is in reset or that a core reset
-interrupts. ``ahb_hrdata`` is zero except in the last data-phase cycle of a
+interrupts. The slave judges the core's reset by the same synchronized copy as
+STATUS bit 1. ``ahb_hrdata`` is zero except in the last data-phase cycle of a
 read with an OKAY response.
 
 A table write never waits for the core. Change an entry only while no header
