@@ -1,0 +1,120 @@
+// Pipelined integer square root
+
+module lpu_isqrt #(
+  parameter int ROOT_WIDTH = 25
+) (
+  input  logic                    clk,
+  input  logic [2*ROOT_WIDTH-1:0] radicand,
+  output logic [ROOT_WIDTH-1:0]   root
+);
+
+  // The first stage takes three root bits (one radix-2 and one radix-4 step on the narrow top of the
+  // radicand), every later stage two, so ROOT_WIDTH must be odd. Each stage keeps the root q, the
+  // remainder and 3q + 1, so that the radix-4 trial values 8q + 1, 16q + 4 and 24q + 9 are all plain
+  // shifts of registers.
+  localparam int STAGES = (ROOT_WIDTH - 1) / 2;
+  localparam int RADICAND_WIDTH = 2 * ROOT_WIDTH;
+
+  // Root and radicand bits pass through alternate stages as their complement, with the last stage true, so
+  // that each register loads the inverting output of the one before.
+  function automatic bit inverted(input int stage);
+    return (STAGES - 1 - stage) % 2 == 1;
+  endfunction
+
+  for (genvar s = 0; s < STAGES; s++) begin : stage
+    localparam int ROOT_IN = 2 * s + 1;
+    localparam int ROOT_OUT = ROOT_IN + 2;
+    localparam int PENDING_IN = RADICAND_WIDTH - 2 * ROOT_IN;
+    localparam int PENDING_OUT = PENDING_IN - 4;
+    localparam int COMPARE = ROOT_IN + 6;
+
+    logic [ROOT_IN-1:0]    root_in;
+    logic [ROOT_IN:0]      remainder_in;
+    logic [ROOT_IN+1:0]    triple_in;
+    logic [PENDING_IN-1:0] pending_in;
+    logic [ROOT_IN+4:0]    shifted;
+    logic [COMPARE-1:0]    trial_one;
+    logic [COMPARE-1:0]    trial_two;
+    logic [COMPARE-1:0]    trial_three;
+    logic [1:0]            digit;
+    logic [ROOT_IN+2:0]    remainder_next;
+
+    logic [ROOT_OUT-1:0]   root_q;
+
+    // Take a radix-2 step on the top two radicand bits
+    if (s == 0) begin : first
+      logic [1:0] top;
+
+      assign top = radicand[RADICAND_WIDTH-1 -: 2];
+      assign root_in = top != 2'd0;
+      assign remainder_in = top - 2'(root_in);
+      assign triple_in = root_in ? 3'd4 : 3'd1;
+      assign pending_in = radicand[PENDING_IN-1:0];
+    end else begin : later
+      assign root_in = inverted(s - 1) ? ~stage[s-1].root_q : stage[s-1].root_q;
+      assign remainder_in = stage[s-1].carry_register.remainder_q;
+      assign triple_in = stage[s-1].carry_register.triple_q;
+      assign pending_in = inverted(s - 1) ? ~stage[s-1].carry_register.pending_q
+                                          : stage[s-1].carry_register.pending_q;
+    end
+
+    // Take a radix-4 step on the next four radicand bits
+    assign shifted = {remainder_in, pending_in[PENDING_IN-1 -: 4]};
+    assign trial_one = COMPARE'(shifted) - COMPARE'({root_in, 3'b001});
+    assign trial_two = COMPARE'(shifted) - COMPARE'({root_in, 4'b0100});
+    assign trial_three = COMPARE'(shifted) - COMPARE'({triple_in, 3'b001});
+
+    always_comb begin
+      if (!trial_three[COMPARE-1]) begin
+        digit = 2'd3;
+        remainder_next = (ROOT_IN + 3)'(trial_three);
+      end else if (!trial_two[COMPARE-1]) begin
+        digit = 2'd2;
+        remainder_next = (ROOT_IN + 3)'(trial_two);
+      end else if (!trial_one[COMPARE-1]) begin
+        digit = 2'd1;
+        remainder_next = (ROOT_IN + 3)'(trial_one);
+      end else begin
+        digit = 2'd0;
+        remainder_next = (ROOT_IN + 3)'(shifted);
+      end
+    end
+
+    // Register the stage
+    always_ff @(posedge clk) begin
+      root_q <= inverted(s) ? ~{root_in, digit} : {root_in, digit};
+    end
+
+    if (s < STAGES - 1) begin : carry_register
+      logic [ROOT_OUT:0]      remainder_q;
+      logic [ROOT_OUT+1:0]    triple_q;
+      logic [PENDING_OUT-1:0] pending_q;
+      logic [ROOT_OUT+1:0]    triple_next;
+      logic [ROOT_IN+1:0]     triple_less;
+      logic [ROOT_IN+1:0]     triple_more;
+
+      // Update 3q + 1 for the new root 4q + d, which is 4(3q + 1) + 3d - 3
+
+      assign triple_less = triple_in - 1'b1;
+      assign triple_more = triple_in + 1'b1;
+
+      always_comb begin
+        case (digit)
+          2'd0: triple_next = {triple_less, 2'b01};
+          2'd1: triple_next = {triple_in, 2'b00};
+          2'd2: triple_next = {triple_in, 2'b11};
+          default: triple_next = {triple_more, 2'b10};
+        endcase
+      end
+
+      always_ff @(posedge clk) begin
+        remainder_q <= remainder_next;
+        triple_q <= triple_next;
+        pending_q <= inverted(s) ? ~pending_in[PENDING_OUT-1:0] : pending_in[PENDING_OUT-1:0];
+      end
+    end
+  end
+
+  assign root = stage[STAGES-1].root_q;
+
+endmodule

@@ -1,0 +1,142 @@
+// Point setup
+
+module lpu_setup_point (
+  input  logic        clk,
+
+  // Vertex and state, stage 0
+  input  logic [23:0] x,
+  input  logic [23:0] y,
+  input  logic [23:0] z,
+  input  logic [15:0] size,
+  input  logic        sprite,
+
+  // Sprite size for the reciprocal, stage 2
+  output logic [15:0] size_late,
+
+  // Footprint, stage 4
+  output logic [12:0] c_first,
+  output logic [13:0] count_x,
+  output logic [12:0] r_first,
+  output logic [13:0] count_y,
+  output logic [20:0] off_x,
+  output logic [20:0] off_y,
+  output logic [23:0] z_late
+);
+
+  // Find the half extent
+  logic [12:0] side_raw;
+  logic [12:0] side;
+  logic [19:0] half;
+
+  assign side_raw = 13'((17'(size) + 17'd8) >> 4);
+  assign side = side_raw == 13'd0 ? 13'd1 : side_raw;
+  assign half = sprite ? {1'b0, size, 3'b000} : {side, 7'b0000000};
+
+  logic [19:0] half_q;
+  logic [23:0] x_q;
+  logic [23:0] y_q;
+
+  always_ff @(posedge clk) begin
+    half_q <= half;
+    x_q <= x;
+    y_q <= y;
+  end
+
+  // Depth and size wait for the footprint and the divider
+  lpu_setup_delay #(
+    .WIDTH (24),
+    .DEPTH (4)
+  ) u_depth_delay (
+    .clk (clk),
+    .in  (z),
+    .out (z_late)
+  );
+
+  lpu_setup_delay #(
+    .WIDTH (16),
+    .DEPTH (2)
+  ) u_size_delay (
+    .clk (clk),
+    .in  (size),
+    .out (size_late)
+  );
+
+  // Place the edges of the square against the pixel centers
+  logic [25:0] low_x;
+  logic [25:0] high_x;
+  logic [25:0] under_x;
+  logic [25:0] low_y;
+  logic [25:0] high_y;
+  logic [25:0] under_y;
+
+  assign low_x = 26'(signed'(x_q)) - 26'(half_q) + 26'd127;
+  assign high_x = 26'(signed'(x_q)) + 26'(half_q) + 26'd127;
+  assign under_x = 26'(half_q) - 26'(signed'(x_q)) + 26'd128;
+  assign low_y = 26'(signed'(y_q)) - 26'(half_q) + 26'd127;
+  assign high_y = 26'(signed'(y_q)) + 26'(half_q) + 26'd127;
+  assign under_y = 26'(half_q) - 26'(signed'(y_q)) + 26'd128;
+
+  logic [25:0] low_x_q;
+  logic [17:0] high_x_q;
+  logic [20:0] under_x_q;
+  logic [25:0] low_y_q;
+  logic [17:0] high_y_q;
+  logic [20:0] under_y_q;
+
+  always_ff @(posedge clk) begin
+    low_x_q <= low_x;
+    high_x_q <= high_x[25:8];
+    under_x_q <= under_x[20:0];
+    low_y_q <= low_y;
+    high_y_q <= high_y[25:8];
+    under_y_q <= under_y[20:0];
+  end
+
+  // Clip the first and the end column or row to the screen
+  logic [17:0] first_x;
+  logic [17:0] end_x;
+  logic [20:0] offset_x;
+  logic [17:0] first_y;
+  logic [17:0] end_y;
+  logic [20:0] offset_y;
+
+  assign first_x = low_x_q[25] ? 18'd0 : low_x_q[25:8];
+  assign end_x = signed'(high_x_q) > 18'sd8192 ? 18'd8192 : high_x_q;
+  assign offset_x = low_x_q[25] ? under_x_q : {13'd0, ~low_x_q[7:0]};
+  assign first_y = low_y_q[25] ? 18'd0 : low_y_q[25:8];
+  assign end_y = signed'(high_y_q) > 18'sd8192 ? 18'd8192 : high_y_q;
+  assign offset_y = low_y_q[25] ? under_y_q : {13'd0, ~low_y_q[7:0]};
+
+  logic [17:0] first_x_q;
+  logic [17:0] end_x_q;
+  logic [17:0] first_y_q;
+  logic [17:0] end_y_q;
+  logic [20:0] offset_x_q;
+  logic [20:0] offset_y_q;
+
+  always_ff @(posedge clk) begin
+    first_x_q <= first_x;
+    end_x_q <= end_x;
+    first_y_q <= first_y;
+    end_y_q <= end_y;
+    offset_x_q <= offset_x;
+    offset_y_q <= offset_y;
+  end
+
+  // Count the visible columns and rows
+  logic [18:0] span_x;
+  logic [18:0] span_y;
+
+  assign span_x = 19'(signed'(end_x_q)) - 19'(first_x_q);
+  assign span_y = 19'(signed'(end_y_q)) - 19'(first_y_q);
+
+  always_ff @(posedge clk) begin
+    c_first <= first_x_q[12:0];
+    count_x <= span_x[18] || span_x == 19'd0 ? 14'd0 : span_x[13:0];
+    r_first <= first_y_q[12:0];
+    count_y <= span_y[18] || span_y == 19'd0 ? 14'd0 : span_y[13:0];
+    off_x <= offset_x_q;
+    off_y <= offset_y_q;
+  end
+
+endmodule

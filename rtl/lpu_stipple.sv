@@ -1,0 +1,187 @@
+// Stipple phase
+
+module lpu_stipple #(
+  parameter int SKIP_TAP = 12
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Segment, from the stage before the first register
+  input  logic        in_valid,
+  input  logic        in_line,
+  input  logic        in_restart,
+  input  logic        in_enable,
+  input  logic [16:0] in_full,
+  input  logic [16:0] in_skip,
+  input  logic [7:0]  in_factor,
+
+  // Skipped columns at the tap register
+  output logic [16:0] skip_tap,
+
+  // Descriptor fields, after the last register
+  output logic [16:0] out_full,
+  output logic [16:0] out_skip,
+  output logic [7:0]  out_factor,
+  output logic [3:0]  phase_bit,
+  output logic [7:0]  phase_count
+);
+
+  // The segment length K_full and the skipped columns k_skip are divided by the factor F = factor + 1
+  // ahead of the loop, one quotient bit a stage (two in the first, where the remainder is narrow). Only
+  // the quotient modulo 16 is kept, since the pattern bit index wraps at 16. The loop is then one add,
+  // compare and subtract of the count and a 4-bit add of the bit index.
+  localparam int STEPS = 17;
+  localparam int FIRST_STEPS = 2;
+  localparam int LOOP = STEPS - FIRST_STEPS;
+  localparam int LAST = LOOP + 1;
+
+  // The operands pass through alternate stages as their complement, with the last stage true, so that
+  // each register loads the inverting output of the one before.
+  function automatic bit inverted(input int stage);
+    return (LAST - stage) % 2 == 1;
+  endfunction
+
+  // Take one restoring step, subtracting F from 2 * remainder + bit where it fits
+  function automatic logic [8:0] divide_step(input logic [7:0] remainder, input logic bit_in, input logic [7:0] factor);
+    logic [8:0] shifted;
+    logic [8:0] reduced;
+    logic       fits;
+
+    shifted = {remainder, bit_in};
+    reduced = shifted - 9'(factor) - 9'd1;
+    fits = shifted > 9'(factor);
+    return {fits, fits ? reduced[7:0] : shifted[7:0]};
+  endfunction
+
+  // Advance a phase by quotient * F + remainder steps
+  function automatic logic [11:0] advance(input logic [3:0] bit_index, input logic [7:0] count, input logic [3:0] quotient,
+                                          input logic [7:0] remainder, input logic [7:0] factor);
+    logic [8:0] sum;
+    logic [8:0] wrapped;
+    logic       wrap;
+
+    sum = 9'(count) + 9'(remainder);
+    wrapped = sum - 9'(factor) - 9'd1;
+    wrap = sum > 9'(factor);
+    return {bit_index + quotient + 4'(wrap), wrap ? wrapped[7:0] : sum[7:0]};
+  endfunction
+
+  // Recover the operands from the stages that hold their complement
+  logic [16:0] full_q [LAST+1];
+  logic [16:0] skip_q [LAST+1];
+  logic [7:0]  factor_q [LAST+1];
+  logic [16:0] full [LAST+1];
+  logic [16:0] skip [LAST+1];
+  logic [7:0]  factor [LAST+1];
+
+  always_comb begin
+    for (int s = 0; s <= LAST; s++) begin
+      full[s] = inverted(s) ? ~full_q[s] : full_q[s];
+      skip[s] = inverted(s) ? ~skip_q[s] : skip_q[s];
+      factor[s] = inverted(s) ? ~factor_q[s] : factor_q[s];
+    end
+  end
+
+  // Keep the division state and the flags
+  logic [LOOP:0] valid_q;
+  logic [7:0]    full_remainder_q [LOOP+1];
+  logic [3:0]    full_quotient_q [LOOP+1];
+  logic [7:0]    skip_remainder_q [LOOP+1];
+  logic [3:0]    skip_quotient_q [LOOP+1];
+  logic          line_q [LOOP+1];
+  logic          restart_q [LOOP+1];
+  logic          enable_q [LOOP+1];
+
+  // Take the first steps from a zero remainder
+  logic [8:0] full_first [FIRST_STEPS];
+  logic [8:0] skip_first [FIRST_STEPS];
+
+  always_comb begin
+    full_first[0] = divide_step(8'd0, in_full[16], in_factor);
+    skip_first[0] = divide_step(8'd0, in_skip[16], in_factor);
+    for (int i = 1; i < FIRST_STEPS; i++) begin
+      full_first[i] = divide_step(full_first[i-1][7:0], in_full[16-i], in_factor);
+      skip_first[i] = divide_step(skip_first[i-1][7:0], in_skip[16-i], in_factor);
+    end
+  end
+
+  // Take one step a stage
+  logic [8:0] full_next [1:LOOP];
+  logic [8:0] skip_next [1:LOOP];
+
+  always_comb begin
+    for (int s = 1; s <= LOOP; s++) begin
+      full_next[s] = divide_step(full_remainder_q[s-1], full[s-1][LOOP-s], factor[s-1]);
+      skip_next[s] = divide_step(skip_remainder_q[s-1], skip[s-1][LOOP-s], factor[s-1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    full_q[0] <= inverted(0) ? ~in_full : in_full;
+    skip_q[0] <= inverted(0) ? ~in_skip : in_skip;
+    factor_q[0] <= inverted(0) ? ~in_factor : in_factor;
+    full_remainder_q[0] <= full_first[FIRST_STEPS-1][7:0];
+    full_quotient_q[0] <= {2'd0, full_first[0][8], full_first[1][8]};
+    skip_remainder_q[0] <= skip_first[FIRST_STEPS-1][7:0];
+    skip_quotient_q[0] <= {2'd0, skip_first[0][8], skip_first[1][8]};
+    line_q[0] <= in_line;
+    restart_q[0] <= in_restart;
+    enable_q[0] <= in_enable;
+    for (int s = 1; s <= LOOP; s++) begin
+      full_remainder_q[s] <= full_next[s][7:0];
+      full_quotient_q[s] <= {full_quotient_q[s-1][2:0], full_next[s][8]};
+      skip_remainder_q[s] <= skip_next[s][7:0];
+      skip_quotient_q[s] <= {skip_quotient_q[s-1][2:0], skip_next[s][8]};
+      line_q[s] <= line_q[s-1];
+      restart_q[s] <= restart_q[s-1];
+      enable_q[s] <= enable_q[s-1];
+    end
+    for (int s = 1; s <= LAST; s++) begin
+      full_q[s] <= ~full_q[s-1];
+      skip_q[s] <= ~skip_q[s-1];
+      factor_q[s] <= ~factor_q[s-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[LOOP-1:0], in_valid};
+    end
+  end
+
+  // Close the phase loop
+  // The carried phase is that at the end of the last segment. A segment that continues the strip starts
+  // from it, every other one from zero.
+  logic [3:0]  carry_bit_q;
+  logic [7:0]  carry_count_q;
+  logic [3:0]  start_bit;
+  logic [7:0]  start_count;
+  logic [11:0] end_phase;
+  logic [11:0] first_phase;
+
+  assign start_bit = restart_q[LOOP] ? 4'd0 : carry_bit_q;
+  assign start_count = restart_q[LOOP] ? 8'd0 : carry_count_q;
+  assign end_phase = advance(start_bit, start_count, full_quotient_q[LOOP], full_remainder_q[LOOP], factor[LOOP]);
+  assign first_phase = advance(start_bit, start_count, skip_quotient_q[LOOP], skip_remainder_q[LOOP], factor[LOOP]);
+
+  always_ff @(posedge clk) begin
+    if (valid_q[LOOP] && line_q[LOOP]) begin
+      carry_bit_q <= end_phase[11:8];
+      carry_count_q <= end_phase[7:0];
+    end
+  end
+
+  // Advance to the first visible column
+  always_ff @(posedge clk) begin
+    phase_bit <= enable_q[LOOP] ? first_phase[11:8] : 4'd0;
+    phase_count <= enable_q[LOOP] ? first_phase[7:0] : 8'd0;
+  end
+
+  assign skip_tap = skip[SKIP_TAP];
+  assign out_full = full[LAST];
+  assign out_skip = skip[LAST];
+  assign out_factor = factor[LAST];
+
+endmodule
