@@ -48,6 +48,10 @@ A core reset alone:
 * leaves the AHB-Lite port working. STATUS shows the core in reset, and a
   table read answers with ERROR while the core is in reset.
 
+While the core reset is asserted the hold rules of the outputs do not apply:
+``attr_rdata``, ``attr_cred_slot`` and ``frag_data`` can change in the first
+cycle of a reset, with their valid bits low.
+
 Every clock gate is open while its domain's reset is asserted, so a reset
 reaches registers behind a closed gate (for example the fragment output bank
 while ``frag_ready`` is low). After a core reset no fragment, read word, credit
@@ -179,8 +183,8 @@ crosses to ``clk``, takes the table's read port for one cycle and returns, and
 then completes with the word. Subword reads return the whole word.
 
 Idle (STATUS bit 0) is high when the core holds no header (an open strip or
-list counts as held), no primitive, no descriptor, no fragment and no
-attribute beat in its write path. Both STATUS bits are synchronized into
+list counts as held), no primitive, no descriptor, no fragment, no attribute
+beat in its write path and no attribute read or release in flight. Both STATUS bits are synchronized into
 ``hclk``, so they lag the core by up to three ``hclk`` cycles.
 
 These transfers get the two-cycle ERROR response and have no effect: any
@@ -453,9 +457,9 @@ Release and credit
 ~~~~~~~~~~~~~~~~~~
 
 A read with ``attr_rreq_last`` set releases its slot after its data has been
-read. The slot leaves as ``attr_cred_valid`` with ``attr_cred_slot`` a fixed
-number of cycles after the request was presented, at most 10, one credit a
-cycle, in the order of the releasing reads. The downstream releases each slot once, after its last
+read. The slot leaves as ``attr_cred_valid`` with ``attr_cred_slot`` exactly 3
+cycles after the request was presented (a request in cycle n gives the credit
+in cycle n + 3), one credit a cycle, in the order of the releasing reads. The downstream releases each slot once, after its last
 read of the slot, and only for a slot that a record with a retire bit named.
 
 Ordering and conflicts
