@@ -271,8 +271,26 @@ module lpu
     .out_data  (ft_out_data)
   );
 
-  // Idle for the status register
-  assign core_idle = header_idle & setup_idle & desc_path_idle & queue_idle & raster_idle & attr_idle;
+  // Register each unit's idle flag beside the unit, since the units span the
+  // whole strip. Every flag takes the same one clock, so their AND is the
+  // unit-wide idle one clock late and never shows idle between two units.
+  logic header_idle_q;
+  logic setup_idle_q;
+  logic desc_path_idle_q;
+  logic queue_idle_q;
+  logic raster_idle_q;
+  logic attr_idle_q;
+
+  always_ff @(posedge clk) begin
+    header_idle_q <= header_idle;
+    setup_idle_q <= setup_idle;
+    desc_path_idle_q <= desc_path_idle;
+    queue_idle_q <= queue_idle;
+    raster_idle_q <= raster_idle;
+    attr_idle_q <= attr_idle;
+  end
+
+  assign core_idle = header_idle_q & setup_idle_q & desc_path_idle_q & queue_idle_q & raster_idle_q & attr_idle_q;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

@@ -10,8 +10,9 @@ module lpu_isqrt #(
 
   // The first stage takes three root bits (one radix-2 and one radix-4 step on the narrow top of the
   // radicand), every later stage two, so ROOT_WIDTH must be odd. Each stage keeps the root q, the
-  // remainder and 3q + 1, so that the radix-4 trial values 8q + 1, 16q + 4 and 24q + 9 are all plain
-  // shifts of registers.
+  // remainder and T = 3q + 1, so that the radix-4 trial values 8q + 1, 16q + 4 and 24q + 9 are all plain
+  // shifts of registers. T - 1 and T + 1 are kept beside T, which makes the next T and its neighbours a
+  // choice of these words with two new low bits, with no carry.
   localparam int STAGES = (ROOT_WIDTH - 1) / 2;
   localparam int RADICAND_WIDTH = 2 * ROOT_WIDTH;
 
@@ -89,15 +90,19 @@ module lpu_isqrt #(
       logic [ROOT_OUT:0]      remainder_q;
       logic [ROOT_OUT+1:0]    triple_q;
       logic [PENDING_OUT-1:0] pending_q;
-      logic [ROOT_OUT+1:0]    triple_next;
       logic [ROOT_IN+1:0]     triple_less;
       logic [ROOT_IN+1:0]     triple_more;
+      logic [ROOT_OUT+1:0]    triple_next;
 
-      // Update 3q + 1 for the new root 4q + d, which is 4(3q + 1) + 3d - 3
+      if (s == 0) begin : first_neighbours
+        assign triple_less = root_in ? 3'd3 : 3'd0;
+        assign triple_more = root_in ? 3'd5 : 3'd2;
+      end else begin : later_neighbours
+        assign triple_less = stage[s-1].carry_register.neighbour_register.triple_less_q;
+        assign triple_more = stage[s-1].carry_register.neighbour_register.triple_more_q;
+      end
 
-      assign triple_less = triple_in - 1'b1;
-      assign triple_more = triple_in + 1'b1;
-
+      // Update T for the new root 4q + d, which is 4T + 3d - 3
       always_comb begin
         case (digit)
           2'd0: triple_next = {triple_less, 2'b01};
@@ -111,6 +116,40 @@ module lpu_isqrt #(
         remainder_q <= remainder_next;
         triple_q <= triple_next;
         pending_q <= inverted(s) ? ~pending_in[PENDING_OUT-1:0] : pending_in[PENDING_OUT-1:0];
+      end
+
+      // Keep T - 1 and T + 1 for every stage but the last
+      if (s < STAGES - 2) begin : neighbour_register
+        logic [ROOT_OUT+1:0] less_next;
+        logic [ROOT_OUT+1:0] more_next;
+        logic [ROOT_OUT+1:0] triple_less_q;
+        logic [ROOT_OUT+1:0] triple_more_q;
+
+        always_comb begin
+          case (digit)
+            2'd0: begin
+              less_next = {triple_less, 2'b00};
+              more_next = {triple_less, 2'b10};
+            end
+            2'd1: begin
+              less_next = {triple_less, 2'b11};
+              more_next = {triple_in, 2'b01};
+            end
+            2'd2: begin
+              less_next = {triple_in, 2'b10};
+              more_next = {triple_more, 2'b00};
+            end
+            default: begin
+              less_next = {triple_more, 2'b01};
+              more_next = {triple_more, 2'b11};
+            end
+          endcase
+        end
+
+        always_ff @(posedge clk) begin
+          triple_less_q <= less_next;
+          triple_more_q <= more_next;
+        end
       end
     end
   end

@@ -19,8 +19,8 @@ module lpu_setup_line
   input  line_state_t state,
 
   // Axis lengths for the square root, stage 1
-  output logic [23:0] length_x,
-  output logic [23:0] length_y,
+  output logic [23:0] square_x,
+  output logic [23:0] square_y,
 
   // Operands of the divisions and the start values, stage 2
   output logic [23:0] major_length,
@@ -62,42 +62,44 @@ module lpu_setup_line
   assign dz = 25'(z1) - 25'(z0);
   assign dz_back = 25'(z0) - 25'(z1);
 
-  // Align the two 1/w mantissas to the larger exponent
-  logic [8:0]  exponent_rise;
-  logic [8:0]  exponent_fall;
-  logic [3:0]  shift0;
-  logic [3:0]  shift1;
+  // Compare the 1/w exponents
+  logic [8:0] exponent_rise;
+  logic [8:0] exponent_fall;
 
   assign exponent_rise = 9'(exponent1) - 9'(exponent0);
   assign exponent_fall = 9'(exponent0) - 9'(exponent1);
-  assign shift0 = exponent_rise[8] ? 4'd0 : (exponent_rise > 9'd12 ? 4'd12 : exponent_rise[3:0]);
-  assign shift1 = exponent_fall[8] ? 4'd0 : (exponent_fall > 9'd12 ? 4'd12 : exponent_fall[3:0]);
 
-  logic [23:0] length_z_q;
+  logic [23:0] length_x;
+  logic [23:0] length_y;
+  logic [24:0] dz_q;
+  logic [23:0] dz_back_q;
   logic        negative_x_q;
   logic        negative_y_q;
-  logic        negative_z_q;
   logic [23:0] x0_q;
   logic [23:0] y0_q;
 
   logic [11:0] mantissa0_q;
   logic [11:0] mantissa1_q;
-  logic [3:0]  shift0_q;
-  logic [3:0]  shift1_q;
+  logic [8:0]  exponent_rise_q;
+  logic [8:0]  exponent_fall_q;
 
+  // The square takes its own copy of the axis lengths, which keeps the compare and the choices of the major
+  // axis off the fan-out of its partial products.
   always_ff @(posedge clk) begin
     length_x <= dx[24] ? dx_back[23:0] : dx[23:0];
     length_y <= dy[24] ? dy_back[23:0] : dy[23:0];
-    length_z_q <= dz[24] ? dz_back[23:0] : dz[23:0];
+    square_x <= dx[24] ? dx_back[23:0] : dx[23:0];
+    square_y <= dy[24] ? dy_back[23:0] : dy[23:0];
+    dz_q <= dz;
+    dz_back_q <= dz_back[23:0];
     negative_x_q <= dx[24];
     negative_y_q <= dy[24];
-    negative_z_q <= dz[24];
     x0_q <= x0;
     y0_q <= y0;
     mantissa0_q <= mantissa0;
     mantissa1_q <= mantissa1;
-    shift0_q <= shift0;
-    shift1_q <= shift1;
+    exponent_rise_q <= exponent_rise;
+    exponent_fall_q <= exponent_fall;
   end
 
   // State fields and the perspective pair wait for the column results
@@ -112,12 +114,19 @@ module lpu_setup_line
     .out ({width, antialias, stipple_enable, pattern, factor_m1})
   );
 
+  // Align the two 1/w mantissas to the larger exponent
+  logic [3:0] shift0;
+  logic [3:0] shift1;
+
+  assign shift0 = exponent_rise_q[8] ? 4'd0 : (exponent_rise_q > 9'd12 ? 4'd12 : exponent_rise_q[3:0]);
+  assign shift1 = exponent_fall_q[8] ? 4'd0 : (exponent_fall_q > 9'd12 ? 4'd12 : exponent_fall_q[3:0]);
+
   lpu_setup_delay #(
     .WIDTH (24),
     .DEPTH (3)
   ) u_pair_delay (
     .clk (clk),
-    .in  ({mantissa0_q >> shift0_q, mantissa1_q >> shift1_q}),
+    .in  ({mantissa0_q >> shift0, mantissa1_q >> shift1}),
     .out ({q0, q1})
   );
 
@@ -151,8 +160,8 @@ module lpu_setup_line
     major_length <= major_x ? length_x : length_y;
     minor_length <= major_x ? length_y : length_x;
     minor_negative <= major_x ? negative_y_q : negative_x_q;
-    depth_length <= length_z_q;
-    depth_negative <= negative_z_q;
+    depth_length <= dz_q[24] ? dz_back_q : dz_q[23:0];
+    depth_negative <= dz_q[24];
     minor_start <= major_x ? y0_q : x0_q;
     start_column_q <= major_x ? x0_q[23:8] : y0_q[23:8];
     round_up_q <= !major_negative && (major_x ? x0_q[7:0] : y0_q[7:0]) > 8'd128;
@@ -170,72 +179,71 @@ module lpu_setup_line
     .out ({x_major, negative, d0})
   );
 
-  // Count the columns and find the first
+  // Count the columns and mirror the first one
+  // A downward line is mirrored about the screen, so that both directions clip at column 0. The mirrored first
+  // column is 8191 - i_first downward and i_first upward, and it is negative exactly where leading columns
+  // are clipped. That sign is decoded from the start column beside the add, to keep the add off the select.
   // K_full is (|dM| + 255 - d0) / 256 in both directions.
   logic [16:0] full_columns;
-  logic [16:0] first_column;
+  logic [16:0] start_column;
+  logic [16:0] mirrored;
+  logic        clip_up;
+  logic        clip_down;
+  logic        clip;
 
   assign full_columns = 17'((25'(major_length) + {17'd0, ~d0_2q}) >> 8);
-  assign first_column = 17'(signed'(start_column_q)) + 17'(round_up_q) - 17'(round_down_q);
+  assign start_column = 17'(signed'(start_column_q));
+  assign mirrored = (start_column ^ {17{negative_2q}}) + {3'd0, negative_2q, 13'd0} + 17'(round_up_q || round_down_q);
+  assign clip_up = start_column_q[15] && !(start_column_q == 16'hFFFF && round_up_q);
+  assign clip_down = !start_column_q[15] && (start_column_q[14] || (start_column_q[13] &&
+                     (start_column_q[12:0] != 13'd0 || !round_down_q)));
+  assign clip = negative_2q ? clip_down : clip_up;
 
+  // The clipped part is min(mirrored, 0) and the part left on the screen max(mirrored, 0)
   logic [16:0] k_full_3q;
-  logic [16:0] first_column_3q;
+  logic [16:0] clipped_3q;
+  logic [16:0] kept_3q;
   logic        negative_3q;
 
   always_ff @(posedge clk) begin
     k_full_3q <= full_columns;
-    first_column_3q <= first_column;
+    clipped_3q <= clip ? mirrored : 17'd0;
+    kept_3q <= clip ? 17'd0 : mirrored;
     negative_3q <= negative_2q;
   end
 
   // Clip the leading columns to the screen
-  // visible is K_full - k_skip, and room the columns from the first visible one to the screen edge.
-  logic        before_screen;
-  logic        beyond_screen;
-  logic [16:0] skip_up;
-  logic [16:0] skip_down;
-  logic [17:0] visible_up;
-  logic [17:0] visible_down;
-  logic [17:0] room_up;
-  logic [17:0] room_down;
+  // visible is K_full - k_skip, and room the columns from the first visible one to the screen edge. The room is
+  // the smaller exactly where K_full + mirrored > 8192, and both are positive unless K_full + min(mirrored, 0)
+  // <= 0 or max(mirrored, 0) >= 8192.
+  logic [17:0] visible;
+  logic [13:0] room;
+  logic [17:0] reach;
 
-  assign before_screen = first_column_3q[16];
-  assign beyond_screen = signed'(first_column_3q) > 17'sd8191;
-  assign skip_up = 17'd0 - first_column_3q;
-  assign skip_down = first_column_3q - 17'd8191;
-  assign visible_up = 18'(k_full_3q) + 18'(signed'(first_column_3q));
-  assign visible_down = 18'(k_full_3q) - 18'(signed'(first_column_3q)) + 18'd8191;
-  assign room_up = 18'd8192 - 18'(signed'(first_column_3q));
-  assign room_down = 18'(signed'(first_column_3q)) + 18'd1;
+  assign visible = 18'(k_full_3q) + 18'(signed'(clipped_3q));
+  assign room = 14'd8192 - kept_3q[13:0];
+  assign reach = 18'(k_full_3q) + 18'(signed'(clipped_3q | kept_3q));
 
   logic [15:0] k_skip_4q;
   logic [12:0] c_first_4q;
-  logic [17:0] visible_4q;
-  logic [17:0] room_4q;
+  logic [13:0] visible_4q;
+  logic [13:0] room_4q;
+  logic        room_smaller_4q;
+  logic        no_columns_4q;
   logic [16:0] k_full_4q;
 
   always_ff @(posedge clk) begin
-    if (negative_3q) begin
-      k_skip_4q <= beyond_screen ? skip_down[15:0] : 16'd0;
-      c_first_4q <= beyond_screen ? 13'd8191 : first_column_3q[12:0];
-      visible_4q <= beyond_screen ? visible_down : 18'(k_full_3q);
-      room_4q <= beyond_screen ? 18'd8192 : room_down;
-    end else begin
-      k_skip_4q <= before_screen ? skip_up[15:0] : 16'd0;
-      c_first_4q <= before_screen ? 13'd0 : first_column_3q[12:0];
-      visible_4q <= before_screen ? visible_up : 18'(k_full_3q);
-      room_4q <= before_screen ? 18'd8192 : room_up;
-    end
+    k_skip_4q <= 16'd0 - clipped_3q[15:0];
+    c_first_4q <= kept_3q[12:0] ^ {13{negative_3q}};
+    visible_4q <= visible[13:0];
+    room_4q <= room;
+    room_smaller_4q <= signed'(reach) > 18'sd8192;
+    no_columns_4q <= signed'(visible) <= 18'sd0 || kept_3q[16:13] != 4'd0;
     k_full_4q <= k_full_3q;
   end
 
   // Count the visible columns, the smaller of visible and room where both are positive
-  logic no_columns;
-  logic room_smaller;
-
-  assign no_columns = visible_4q[17] || visible_4q == 18'd0 || room_4q[17] || room_4q == 18'd0;
-  assign room_smaller = signed'(room_4q) < signed'(visible_4q);
-  assign count = no_columns ? 14'd0 : (room_smaller ? room_4q[13:0] : visible_4q[13:0]);
+  assign count = no_columns_4q ? 14'd0 : (room_smaller_4q ? room_4q : visible_4q);
 
   assign c_first = c_first_4q;
   assign k_full = k_full_4q;

@@ -32,14 +32,19 @@ module lpu_setup_point (
   assign side = side_raw == 13'd0 ? 13'd1 : side_raw;
   assign half = sprite ? {1'b0, size, 3'b000} : {side, 7'b0000000};
 
+  // Offset the position by the pixel-center terms ahead of the edges
   logic [19:0] half_q;
-  logic [23:0] x_q;
-  logic [23:0] y_q;
+  logic [25:0] center_x_q;
+  logic [20:0] under_base_x_q;
+  logic [25:0] center_y_q;
+  logic [20:0] under_base_y_q;
 
   always_ff @(posedge clk) begin
     half_q <= half;
-    x_q <= x;
-    y_q <= y;
+    center_x_q <= 26'(signed'(x)) + 26'd127;
+    under_base_x_q <= 21'd128 - 21'(x);
+    center_y_q <= 26'(signed'(y)) + 26'd127;
+    under_base_y_q <= 21'd128 - 21'(y);
   end
 
   // Depth and size wait for the footprint and the divider
@@ -64,17 +69,17 @@ module lpu_setup_point (
   // Place the edges of the square against the pixel centers
   logic [25:0] low_x;
   logic [25:0] high_x;
-  logic [25:0] under_x;
+  logic [20:0] under_x;
   logic [25:0] low_y;
   logic [25:0] high_y;
-  logic [25:0] under_y;
+  logic [20:0] under_y;
 
-  assign low_x = 26'(signed'(x_q)) - 26'(half_q) + 26'd127;
-  assign high_x = 26'(signed'(x_q)) + 26'(half_q) + 26'd127;
-  assign under_x = 26'(half_q) - 26'(signed'(x_q)) + 26'd128;
-  assign low_y = 26'(signed'(y_q)) - 26'(half_q) + 26'd127;
-  assign high_y = 26'(signed'(y_q)) + 26'(half_q) + 26'd127;
-  assign under_y = 26'(half_q) - 26'(signed'(y_q)) + 26'd128;
+  assign low_x = center_x_q - 26'(half_q);
+  assign high_x = center_x_q + 26'(half_q);
+  assign under_x = under_base_x_q + 21'(half_q);
+  assign low_y = center_y_q - 26'(half_q);
+  assign high_y = center_y_q + 26'(half_q);
+  assign under_y = under_base_y_q + 21'(half_q);
 
   logic [25:0] low_x_q;
   logic [17:0] high_x_q;
@@ -86,10 +91,10 @@ module lpu_setup_point (
   always_ff @(posedge clk) begin
     low_x_q <= low_x;
     high_x_q <= high_x[25:8];
-    under_x_q <= under_x[20:0];
+    under_x_q <= under_x;
     low_y_q <= low_y;
     high_y_q <= high_y[25:8];
-    under_y_q <= under_y[20:0];
+    under_y_q <= under_y;
   end
 
   // Clip the first and the end column or row to the screen
@@ -111,16 +116,17 @@ module lpu_setup_point (
   logic [17:0] end_x_q;
   logic [17:0] first_y_q;
   logic [17:0] end_y_q;
-  logic [20:0] offset_x_q;
-  logic [20:0] offset_y_q;
+  logic [20:0] offset_x_n_q;
+  logic [20:0] offset_y_n_q;
 
+  // The offsets wait a stage as their complement, so that the copy into the output registers needs no inverters
   always_ff @(posedge clk) begin
     first_x_q <= first_x;
     end_x_q <= end_x;
     first_y_q <= first_y;
     end_y_q <= end_y;
-    offset_x_q <= offset_x;
-    offset_y_q <= offset_y;
+    offset_x_n_q <= ~offset_x;
+    offset_y_n_q <= ~offset_y;
   end
 
   // Count the visible columns and rows
@@ -135,8 +141,8 @@ module lpu_setup_point (
     count_x <= span_x[18] || span_x == 19'd0 ? 14'd0 : span_x[13:0];
     r_first <= first_y_q[12:0];
     count_y <= span_y[18] || span_y == 19'd0 ? 14'd0 : span_y[13:0];
-    off_x <= offset_x_q;
-    off_y <= offset_y_q;
+    off_x <= ~offset_x_n_q;
+    off_y <= ~offset_y_n_q;
   end
 
 endmodule

@@ -22,7 +22,7 @@ module lpu_setup_queue
   // they arrive.
   localparam int TAIL_DEPTH = DESC_CREDITS;
 
-  // Head stage: the head that the walker reads and a second entry behind it
+  // Head stage, the head that the walker reads and a second entry behind it
   logic         head_valid;
   logic         second_valid;
   logic [255:0] head_data;
@@ -45,13 +45,15 @@ module lpu_setup_queue
   logic         write;
 
   // Tail
-  logic [5:0]   tail_read_ptr;
+  logic [5:0]   tail_next_ptr;
   logic [5:0]   tail_write_ptr;
   logic [6:0]   tail_count;
   logic         tail_empty;
   logic         tail_push;
   logic         tail_pop;
   logic [255:0] tail_head;
+  logic [255:0] tail_after;
+  logic         tail_head_clk;
   logic [255:0] tail_bank [TAIL_DEPTH];
 
   // Source of the head stage, oldest first
@@ -186,11 +188,29 @@ module lpu_setup_queue
     assign tail_bank[entry] = entry_data;
   end
 
-  assign tail_head = tail_bank[tail_read_ptr];
+  // Keep the oldest tail entry in its own register, so that the macro's write
+  // data and the head stage never wait for the wide read multiplexer
+  assign tail_after = tail_bank[tail_next_ptr];
+
+  lpu_clock_gate u_tail_head_gate (
+    .clk         (clk),
+    .enable      (tail_pop | (tail_push & tail_empty)),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (tail_head_clk)
+  );
+
+  always_ff @(posedge tail_head_clk) begin
+    if (tail_pop && !(tail_push && tail_count == 7'd1)) begin
+      tail_head <= tail_after;
+    end else begin
+      tail_head <= in_data;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_read_ptr <= '0;
+      tail_next_ptr <= 6'd1;
       tail_write_ptr <= '0;
       tail_count <= '0;
     end else begin
@@ -198,16 +218,20 @@ module lpu_setup_queue
         tail_write_ptr <= (tail_write_ptr == 6'(TAIL_DEPTH - 1)) ? 6'd0 : tail_write_ptr + 6'd1;
       end
       if (tail_pop) begin
-        tail_read_ptr <= (tail_read_ptr == 6'(TAIL_DEPTH - 1)) ? 6'd0 : tail_read_ptr + 6'd1;
+        tail_next_ptr <= (tail_next_ptr == 6'(TAIL_DEPTH - 1)) ? 6'd0 : tail_next_ptr + 6'd1;
       end
-      tail_count <= tail_count + 7'(tail_push) - 7'(tail_pop);
+      if (tail_push && !tail_pop) begin
+        tail_count <= tail_count + 7'd1;
+      end else if (tail_pop && !tail_push) begin
+        tail_count <= tail_count - 7'd1;
+      end
     end
   end
 
   // Return a credit only while the tail can take every descriptor that the
   // credits outstanding can bring. Spare counts the tail entries that no
-  // entry and no credit claims: an arrival that passes the tail or an entry
-  // that leaves it frees one.
+  // entry and no credit claims, and an arrival that passes the tail or an
+  // entry that leaves it frees one.
   assign returned = (from_input & accept) | tail_pop;
   assign issue = spare != 7'd0;
 

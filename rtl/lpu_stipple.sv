@@ -88,9 +88,18 @@ module lpu_stipple #(
   logic [3:0]    full_quotient_q [LOOP+1];
   logic [7:0]    skip_remainder_q [LOOP+1];
   logic [3:0]    skip_quotient_q [LOOP+1];
-  logic          line_q [LOOP+1];
-  logic          restart_q [LOOP+1];
-  logic          enable_q [LOOP+1];
+  logic          line_late;
+  logic          restart_late;
+  logic          enable_late;
+
+  lpu_setup_delay #(
+    .WIDTH (3),
+    .DEPTH (LOOP + 1)
+  ) u_flag_delay (
+    .clk (clk),
+    .in  ({in_line, in_restart, in_enable}),
+    .out ({line_late, restart_late, enable_late})
+  );
 
   // Take the first steps from a zero remainder
   logic [8:0] full_first [FIRST_STEPS];
@@ -124,17 +133,11 @@ module lpu_stipple #(
     full_quotient_q[0] <= {2'd0, full_first[0][8], full_first[1][8]};
     skip_remainder_q[0] <= skip_first[FIRST_STEPS-1][7:0];
     skip_quotient_q[0] <= {2'd0, skip_first[0][8], skip_first[1][8]};
-    line_q[0] <= in_line;
-    restart_q[0] <= in_restart;
-    enable_q[0] <= in_enable;
     for (int s = 1; s <= LOOP; s++) begin
       full_remainder_q[s] <= full_next[s][7:0];
       full_quotient_q[s] <= {full_quotient_q[s-1][2:0], full_next[s][8]};
       skip_remainder_q[s] <= skip_next[s][7:0];
       skip_quotient_q[s] <= {skip_quotient_q[s-1][2:0], skip_next[s][8]};
-      line_q[s] <= line_q[s-1];
-      restart_q[s] <= restart_q[s-1];
-      enable_q[s] <= enable_q[s-1];
     end
     for (int s = 1; s <= LAST; s++) begin
       full_q[s] <= ~full_q[s-1];
@@ -161,13 +164,13 @@ module lpu_stipple #(
   logic [11:0] end_phase;
   logic [11:0] first_phase;
 
-  assign start_bit = restart_q[LOOP] ? 4'd0 : carry_bit_q;
-  assign start_count = restart_q[LOOP] ? 8'd0 : carry_count_q;
+  assign start_bit = restart_late ? 4'd0 : carry_bit_q;
+  assign start_count = restart_late ? 8'd0 : carry_count_q;
   assign end_phase = advance(start_bit, start_count, full_quotient_q[LOOP], full_remainder_q[LOOP], factor[LOOP]);
   assign first_phase = advance(start_bit, start_count, skip_quotient_q[LOOP], skip_remainder_q[LOOP], factor[LOOP]);
 
   always_ff @(posedge clk) begin
-    if (valid_q[LOOP] && line_q[LOOP]) begin
+    if (valid_q[LOOP] && line_late) begin
       carry_bit_q <= end_phase[11:8];
       carry_count_q <= end_phase[7:0];
     end
@@ -175,8 +178,8 @@ module lpu_stipple #(
 
   // Advance to the first visible column
   always_ff @(posedge clk) begin
-    phase_bit <= enable_q[LOOP] ? first_phase[11:8] : 4'd0;
-    phase_count <= enable_q[LOOP] ? first_phase[7:0] : 8'd0;
+    phase_bit <= enable_late ? first_phase[11:8] : 4'd0;
+    phase_count <= enable_late ? first_phase[7:0] : 8'd0;
   end
 
   assign skip_tap = skip[SKIP_TAP];
