@@ -1,0 +1,93 @@
+# Physical flow, from the synthesized netlist to the final layout
+
+include tools/pnr.mk
+
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(BUILD)/synth/lpu.v
+PNR_FUNC_SDC ?= constraints/func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+PNR_ENV = FLOW_DIR=$(abspath flow) PNR_DIR=$(abspath $(PNR_DIR)) PNR_THREADS=$(PNR_THREADS) \
+  PNR_HOOKS=$(PNR_HOOKS) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(PNR_NETLIST)) \
+  FUNC_SDC=$(abspath $(PNR_FUNC_SDC))
+
+# Stage inputs, each stage taking the database before it
+PNR_COMMON = flow/setup.tcl tools/pnr_hooks.tcl tools/pnr.mk $(wildcard $(dir $(PNR_FUNC_SDC))*.sdc)
+PNR_1_floorplan = $(PNR_NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/regions.tcl flow/pdn.tcl
+PNR_2_place = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+PNR_3_cts = $(PNR_DIR)/2_place.odb flow/cts.tcl
+PNR_4_groute = $(PNR_DIR)/3_cts.odb flow/groute.tcl
+PNR_5_route = $(PNR_DIR)/4_groute.odb flow/route.tcl
+PNR_6_eco = $(PNR_DIR)/5_route.odb flow/eco.tcl
+PNR_6_final = $(PNR_DIR)/6_eco.odb flow/final.tcl
+
+.PHONY: floorplan place cts groute route eco final pnr FORCE
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place: $(PNR_DIR)/2_place.odb
+cts: $(PNR_DIR)/3_cts.odb
+groute: $(PNR_DIR)/4_groute.odb
+route: $(PNR_DIR)/5_route.odb
+eco: $(PNR_DIR)/6_eco.odb
+final: $(PNR_DIR)/6_final.odb
+pnr: $(PNR_DIR)/6_final.gds
+
+# Content stamps: a stamp changes only when the sums of its stage's inputs change
+$(PNR_DIR)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(PNR_COMMON) $(PNR_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "pnr: inputs of $* changed"; fi
+
+# Run a stage
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.md5
+	@echo "pnr: running $*"
+	cd $(PNR_DIR) && env $(PNR_ENV) $(PNR_RUN) -log $*.log $(abspath flow)/$(word 2,$(subst _, ,$*)).tcl
+
+# Stage order
+$(PNR_DIR)/1_floorplan.md5: $(PNR_NETLIST)
+$(PNR_DIR)/2_place.md5: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/3_cts.md5: $(PNR_DIR)/2_place.odb
+$(PNR_DIR)/4_groute.md5: $(PNR_DIR)/3_cts.odb
+$(PNR_DIR)/5_route.md5: $(PNR_DIR)/4_groute.odb
+$(PNR_DIR)/6_eco.md5: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_eco.odb
+
+# Each stage writes its DEF beside its database
+$(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
+	@test -f $@
+
+.PRECIOUS: $(PNR_DIR)/%.md5 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def
+
+FORCE:
+
+# Merge the final GDS
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds_merge.py
+	@echo "pnr: merging the GDS"
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd in_def=$(abspath $(PNR_DIR))/6_final.def \
+	  -rd out_gds=$(abspath $@) -r flow/gds_merge.py
+gds: $(PNR_DIR)/6_final.gds
+
+# Measuring scripts on a layout, the placed one by default
+OPENROAD ?= openroad
+PNR_CHECK_DEF ?= $(PNR_DIR)/2_place.def
+PNR_CHECK_ROUTED ?= 0
+UTILIZATION_MAX ?= 70
+SLVT_MAX ?= 35
+MEASURE = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_CHECK_DEF)) FUNC_SDC=$(abspath $(PNR_FUNC_SDC)) \
+  UTILIZATION_MAX=$(UTILIZATION_MAX) SLVT_MAX=$(SLVT_MAX) ROUTED=$(PNR_CHECK_ROUTED) \
+  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+.PHONY: gds pnr-utilization pnr-slvt pnr-skew pnr-floorplan-check pnr-checks pnr-image
+pnr-utilization: $(PNR_CHECK_DEF)
+	$(MEASURE) scripts/utilization.tcl
+pnr-slvt: $(PNR_CHECK_DEF)
+	$(MEASURE) scripts/slvt_share.tcl
+pnr-skew: $(PNR_CHECK_DEF)
+	CORNER=slow $(MEASURE) scripts/clock_skew.tcl
+	CORNER=fast $(MEASURE) scripts/clock_skew.tcl
+pnr-floorplan-check: $(PNR_CHECK_DEF)
+	$(MEASURE) scripts/floorplan_check.tcl
+pnr-checks: pnr-utilization pnr-slvt pnr-floorplan-check
+
+# Layout picture
+pnr-image: $(PNR_CHECK_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE=$(abspath doc/images/layout.png) $(MEASURE) -gui scripts/layout_image.tcl

@@ -1,0 +1,27 @@
+# Global route
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 3_cts 1
+run_hook groute
+
+# Route signals on M2 to M7, and the clock trunk and spine on M6 and M7
+# Nets that reach a register or macro clock pin follow the signal layers.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+puts "flow: global_route"
+global_route -congestion_report_file $::env(PNR_DIR)/4_groute.congestion.rpt
+
+# Repair on the global routes at both corners
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "flow: repair_design and repair_timing on global routes"
+repair_design
+repair_timing -setup -hold
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/4_groute.timing.rpt
+save_stage 4_groute

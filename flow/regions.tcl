@@ -1,0 +1,129 @@
+# Group fences and pin channel blockages
+
+set macro_halo 1.0
+set fence_density 0.6
+set fence_overhang 6.0
+
+# Collect each group's registers by instance path
+set group_regs {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_attr_buffer[^0-9]*?group[_\[\\]*([0-9]+)} [$inst getName] -> group]
+      && [regexp {^SDF|^DFF} [[$inst getMaster] getName]]} {
+    dict lappend group_regs $group $inst
+  }
+}
+
+# Size the fence at both mouths of each group's pin channels
+set fenced_area 0.0
+set fence_area 0.0
+for {set group 0} {$group < 8} {incr group} {
+  if {![dict exists $group_regs $group]} {
+    puts "flow: group $group has no registers to fence"
+    continue
+  }
+  set area 0.0
+  foreach inst [dict get $group_regs $group] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set fence_lx [expr {[lindex $pair_x $group] + $ram_width - $fence_overhang}]
+  set fence_ux [expr {[lindex $pair_x $group] + $ram_width + $pin_channel + $fence_overhang}]
+  set depth [expr {$area / $fence_density / (2 * ($fence_ux - $fence_lx))}]
+  set depth [expr {max(4, ceil($depth / $row_height)) * $row_height}]
+  set north_uy [expr {$north_y - $macro_halo}]
+  set south_ly [expr {$core_ly + $ram_height + $macro_halo}]
+  set region [odb::dbRegion_create $block group${group}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [um $fence_lx] [um [expr {$north_uy - $depth}]] [um $fence_ux] [um $north_uy]
+  odb::dbBox_create $region [um $fence_lx] [um $south_ly] [um $fence_ux] [um [expr {$south_ly + $depth}]]
+  set fence_group [odb::dbGroup_create $region group${group}_registers]
+  foreach inst [dict get $group_regs $group] {
+    $fence_group addInst $inst
+  }
+  set fenced_area [expr {$fenced_area + $area}]
+  set fence_area [expr {$fence_area + 2 * $depth * ($fence_ux - $fence_lx)}]
+  puts [format "flow: group %d fence, %d registers, %.0f um2 in 2 x %.1f x %.2f um" \
+    $group [llength [dict get $group_regs $group]] $area [expr {$fence_ux - $fence_lx}] $depth]
+
+  # Keep placed logic out of the pin channels
+  # The blockages are hard through placement and turn soft after it, so that hold buffers can go there.
+  set channel_lx [expr {[lindex $pair_x $group] + $ram_width}]
+  set channel_ux [expr {$channel_lx + $pin_channel}]
+  foreach {ly uy} [list $north_y $core_uy $core_ly [expr {$core_ly + $ram_height}]] {
+    odb::dbBlockage_create $block [um $channel_lx] [um $ly] [um $channel_ux] [um $uy]
+  }
+}
+
+# Fence the pipeline stations at their places along the strip
+# A register between two stations has as much wire on either side wherever it stands, so without a fence the
+# middle and east stations gather at the edge where their data enters and the whole crossing falls on one hop.
+set station_density 0.5
+proc station_registers {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [$inst getName]] && [regexp {^SDF|^DFF} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+proc fence_station {name registers lx ly ux uy} {
+  set region [odb::dbRegion_create $::block ${name}_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [um $lx] [um $ly] [um $ux] [um $uy]
+  set group [odb::dbGroup_create $region ${name}_registers]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  puts [format "flow: %s fence, %d registers in %.1f x %.2f um at x %.1f" $name [llength $registers] \
+    [expr {$ux - $lx}] [expr {$uy - $ly}] $lx]
+  set ::fence_area [expr {$::fence_area + ($ux - $lx) * ($uy - $ly)}]
+  foreach inst $registers {
+    set master [$inst getMaster]
+    set ::fenced_area [expr {$::fenced_area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+  }
+}
+proc registers_area {registers} {
+  set area 0.0
+  foreach inst $registers {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+  }
+  return $area
+}
+
+# Put the middle stations of the feedthrough and the attribute buses below the setup queue
+set middle_registers [station_registers {^u_feedthrough[.]middle_|^u_attr_buffer[.][a-z]+_mid_}]
+if {[llength $middle_registers]} {
+  set middle_lx [plan_x 230]
+  set middle_ux [plan_x 280]
+  set depth [expr {[registers_area $middle_registers] / $station_density / ($middle_ux - $middle_lx)}]
+  set depth [expr {max(4, ceil($depth / $row_height)) * $row_height}]
+  set channel_middle [expr {($core_ly + $ram_height + $core_uy - $queue_height) / 2}]
+  set middle_ly [expr {$core_ly + round(($channel_middle - $depth / 2 - $core_ly) / $row_height) * $row_height}]
+  fence_station middle $middle_registers $middle_lx $middle_ly $middle_ux [expr {$middle_ly + $depth}]
+}
+
+# Put the east station of the feedthrough beside its output pins
+set east_registers [station_registers {^u_feedthrough[.]east_}]
+if {[llength $east_registers]} {
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ft_out_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  set east_ly [expr {$core_ly + floor(([tcl::mathfunc::min {*}$pin_ys] - $core_ly) / $row_height) * $row_height}]
+  set east_uy [expr {$core_ly + ceil(([tcl::mathfunc::max {*}$pin_ys] - $core_ly) / $row_height) * $row_height}]
+  set width [expr {max(4.0, [registers_area $east_registers] / $station_density / ($east_uy - $east_ly))}]
+  fence_station east $east_registers [expr {$core_ux - 1.0 - $width}] $east_ly [expr {$core_ux - 1.0}] $east_uy
+}
+
+# Check that the rest of the logic fits outside the fences
+set free_area [expr {$core_width * $core_height - $macro_area - $fence_area}]
+set rest_density [expr {($cell_area - $fenced_area) / $free_area}]
+puts [format "flow: %.0f um2 of cells outside the fences, density %.2f" [expr {$cell_area - $fenced_area}] $rest_density]
+if {$rest_density > 0.8} {
+  error "flow: the fences leave too little room for the other cells"
+}

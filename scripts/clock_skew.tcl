@@ -1,0 +1,136 @@
+# Clock skew and insertion delay
+
+source [file join [file dirname [info script]] load_layout.tcl]
+set corner $::env(CORNER)
+set code [dict get {slow SS fast FF} $corner]
+
+# Read one corner's libraries
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*] 0]
+  }
+}
+foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Take extracted wires on a routed layout, estimates on a placed one
+if {$::env(ROUTED)} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+# Late rising arrival at a clock pin, in ps
+proc latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return ""
+  }
+  expr {[sta::time_sta_ui [$path arrival]]}
+}
+
+# Find the registers that a port reaches, or that reach it, through logic
+proc is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+proc trace_registers {net forward depth found} {
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {$forward != [$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      dict set found [$inst getName] 1
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    foreach next [$inst getITerms] {
+      if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+        set found [trace_registers [$next getNet] $forward [expr {$depth - 1}] $found]
+      }
+    }
+  }
+  return $found
+}
+proc port_registers {bterms} {
+  set found {}
+  foreach bterm $bterms {
+    set found [trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 6 $found]
+  }
+  dict keys $found
+}
+
+# Sort the ports by edge
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set skip {clk hclk rst_n hresetn scan_en test_mode}
+set edges {west {} east {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $skip || [string match scan_* $name]} continue
+  set box [$bterm getBBox]
+  set edge [expr {[$box xMin] < $die_middle ? "west" : "east"}]
+  dict lappend edges $edge $bterm
+}
+
+set failed 0
+foreach clock {clk hclk} {
+  set period [get_property [get_clocks $clock] period]
+  set window [expr {max(0.05 * $period, 30.0)}]
+
+  # Insertion delay and skew over every register of the clock
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set value [latency $pin]
+    if {$value ne ""} {
+      dict set arrivals [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $value
+    }
+  }
+  set values [dict values $arrivals]
+  if {[llength $values] == 0} {
+    puts "FAIL: $clock reaches no register"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps" \
+    $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+  puts [format "FIGURE %s_%s_insertion_ps %.1f" $clock $corner $mean]
+  puts [format "FIGURE %s_%s_skew_ps %.1f" $clock $corner [expr {$high - $low}]]
+
+  # Spread at the port registers of each short edge against the mean
+  foreach edge {west east} {
+    set names [port_registers [dict get $edges $edge]]
+    set offsets {}
+    foreach name $names {
+      if {[dict exists $arrivals $name]} {
+        lappend offsets [expr {[dict get $arrivals $name] - $mean}]
+      }
+    }
+    if {[llength $offsets] == 0} continue
+    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+    set edge_mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets] + $mean}]
+    puts [format "%s %s %s edge: %d port registers, mean %.1f ps, worst %.1f ps from the mean (window %.1f)" \
+      $clock $corner $edge [llength $offsets] $edge_mean $worst $window]
+    puts [format "FIGURE %s_%s_%s_port_spread_ps %.1f" $clock $corner $edge $worst]
+    if {$worst > $window} {
+      puts [format "FAIL: %s port registers at the %s edge stand %.1f ps from the mean" $clock $edge $worst]
+      set failed 1
+    }
+  }
+}
+if {$failed} {
+  exit 1
+}
+puts "PASS: port registers within the window at the $corner corner"
