@@ -1,0 +1,285 @@
+Design plan
+===========
+
+The line and point unit (LPU) turns vertex headers into fragments for one
+raster stage of the GPU. It is one flat block on ASAP7 at 1.41 GHz (709 ps),
+with about 85,000 standard cells and 34 SRAM macros. The block is a strip five
+times as long as it is tall. The triangle rasterizer abuts its north edge and
+z-cull its south edge, so every signal pin sits on the west or east edge. Data
+enters on the west and leaves on the east, and the floorplan follows that flow.
+
+This plan gives the structure, the floorplan and the clocking, and derives the
+main sizes and margins. What is seen at the ports is in the interface
+specification, which is the reference for verification.
+
+Data flow
+---------
+
+A header carries one vertex. The header ingress registers it at the west edge.
+Setup pairs vertices into line segments or takes them as points, reads the
+line state of the header's version, and computes a 256-bit descriptor from
+which every fragment follows. The stipple unit, beside setup, carries the
+pattern phase across the connected segments of a strip. The descriptor path
+takes the descriptor to the setup queue in the middle of the strip. The walker
+pops descriptors and enumerates each footprint ``LANES`` fragments a clock,
+and the lanes finish each fragment (row, clipping, coverage, stipple, depth,
+sprite coordinates and the perspective-correct parameter) and pack 96 bits.
+The fragment output drives the east pins.
+
+Attribute beats take their own path. They are written from the west into the
+attribute buffer, which lines the strip, and read from the east by the
+downstream. Slot credits return to the west. The 256-bit feedthrough of the
+triangle path crosses the strip in three stations.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Function
+     - Place (x, um)
+   * - Header ingress
+     - Pin register and two-entry skid, ``hdr_ready`` from the skid
+     - west band, 0 to 50
+   * - Line state
+     - AHB-Lite slave, 64-entry table in the two-clock 64x64 register file,
+       STATUS, table readback through a request and acknowledge crossing
+     - west band, 64x64 on the south edge
+   * - Setup
+     - Vertex pairing and null primitives, major axis, column range and
+       clipping, slope, depth step, length normalization, perspective pair,
+       point and sprite extents, descriptor packing
+     - channel, 50 to 250
+   * - Stipple
+     - Division of the segment length by the repeat factor, one-cycle phase
+       carry
+     - channel, beside setup
+   * - Descriptor path
+     - Register stations to the queue, credits back to setup
+     - channel, near 250
+   * - Setup queue
+     - 64 descriptors in the 64x256 macro, flop head and tail, bypass
+     - north row, near 250
+   * - Walker
+     - Footprint enumeration across rows and columns, last and retire bits,
+       null records
+     - channel, near 270
+   * - Lanes
+     - ``LANES`` copies, fragment arithmetic and packing
+     - channel, 290 to 470
+   * - Fragment output
+     - Output bank held by ``frag_ready``, two-entry skid
+     - east band, 470 to 510
+   * - Attribute buffer
+     - Eight groups of four 128x64 macros, write ingress with two credits a
+       group, write bus, read request and data buses with matched latency,
+       release and credit return
+     - along the strip
+   * - Feedthrough
+     - 257 bits through three stations
+     - west edge, middle, east edge
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 40 25
+
+   * - Macro
+     - Count
+     - Use
+     - Wrapper
+   * - fakeram7_128x64
+     - 32
+     - Attribute buffer, 128 slots of 2,048 bits
+     - ``lpu_sram_128x64``
+   * - fakeram7_64x256
+     - 1
+     - Setup queue, 64 descriptors
+     - ``lpu_sram_64x256``
+   * - fakeregfile_64x64
+     - 1
+     - Line-state table, written on ``hclk``, read on ``clk``
+     - ``lpu_regfile_64x64``
+
+The kit ships no usable behavioral model of these three, so the project's own
+models (models/) carry the LEF's pin names. Their Liberty is typical only, so
+timing derates them by 10%, and every figure that rests on them is an
+estimate.
+
+Beat b of slot s lives in group (3s + b) mod 8 at address s. Since 3 is odd,
+the eight beats of one slot fall in eight different groups, and so does one
+beat of eight consecutive slots. A sequence of slots of one to eight beats
+each, written one beat a clock, visits a group at most twice in any five
+clocks, which the two credits of each group cover with a credit loop of five
+clocks. A group does one access a clock. Reads never wait, because their
+latency is fixed at 6 cycles, and a write that meets a read waits in the
+group's two-entry buffer.
+
+Clocks, resets and scan
+-----------------------
+
+``clk`` enters at the middle of the west edge. A trunk on M7 and M6 carries it
+to the middle of the strip, and a balanced spine runs from there east and
+west, so that registers at both short edges see the same insertion delay
+(within 30 ps, which sign-off requires of port registers on ASAP7). The macros'
+clock pins hang on the register tree. ``hclk`` has a small tree in the west
+band.
+
+Every register is reset synchronously, because ASAP7's scan flops have no
+asynchronous reset. ``rst_n`` passes a two-stage synchronizer with
+asynchronous assertion and a three-stage reset tree, whose last stage has one
+register for each of eight branches (header and line state, setup, queue,
+raster, the attribute buffer's west, middle and east parts, and the
+feedthrough). The core therefore leaves reset five clocks after ``rst_n``
+rises. The fabric registers are reset from the OR of ``hresetn`` and its
+two-flop copy, which asserts on an ``hclk`` edge and releases with ``hresetn``.
+Every clock gate is an integrated clock gate behind ``lpu_clock_gate``, open
+while its reset is asserted, with its test enable on ``scan_en``. ``test_mode``
+bypasses the reset synchronizer.
+
+Every register except the reset synchronizer's is a scan flop. Sixteen core
+chains are stitched by location from west to east, with their inputs on the
+west edge and outputs on the east edge, and one fabric chain runs in the west
+band.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Path
+     - Register stages
+     - Latency
+   * - Attribute read
+     - East ingress (1), middle station (2), macro address at the group (3),
+       nearest data station (4), middle or east station (5), east output (6).
+       Groups nearer the east add delay registers.
+     - 6 cycles, the limit
+   * - Feedthrough
+     - West edge (1), middle (2), east edge (3), for every bit
+     - 3 cycles, limit 4
+   * - Attribute write
+     - West ingress (1), middle station (2), group buffer (3), then held
+       cycles
+     - free, ordered per beat
+
+A wire of 250 um on M6 with repeaters takes about 100 to 150 ps at the slow
+corner, so one station in the middle of the 510 um strip leaves each segment
+well inside the period.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is counted from the mean clock arrival at the registers. The time
+left for the path inside the block is the period less the budget and the 21 ps
+setup uncertainty.
+
+============================ ======= ========== ============================
+Path                         Budget  Left (ps)  Consequence
+============================ ======= ========== ============================
+Header, attribute write in   280     408        First register within 30 um
+``frag_ready`` in            280     408        Holds about 390 output flops
+Read request, feedthrough in 250     438        First register at the pin
+Credits, ready, fragments    320     368        Driven by a register
+Read data out                390     298        Register next to the pins
+Feedthrough out              250     438        Register next to the pins
+AHB-Lite (``hclk``)          560     669        Slave in the west band
+============================ ======= ========== ============================
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take 13,347 um2 (32 x 16.72 x 21.6 um, 33.25 x 46.8 um and
+8.36 x 28 um). The plan's estimate of the cell area is 16,000 um2, hold
+buffers on the macro inputs included. At the starting utilization of 56%
+the core is (13,347 + 16,000) / 0.56 = 52,400 um2, which at 5:1 gives about
+512 by 102 um. Trial synthesis gives the real cell area, and RTL freeze fixes
+the outline.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West band
+     - 0 to 50
+     - Input registers, header ingress, write ingress and credits, line state
+       with the 64x64 on the south edge
+   * - Macro rows
+     - 50 to 510
+     - 16 macro pairs of the attribute buffer on the north and south edges,
+       each pair mirrored to face a pin channel of about 10 um, and the
+       64x256 in the north row near x = 250 with its pins facing east
+   * - Channel
+     - between the rows
+     - Setup and stipple from 50 to 250, the walker beside the queue, the
+       lanes from 290 to 470, and the middle stations near 255
+   * - East band
+     - 470 to 510
+     - Fragment output, read ingress and output, feedthrough output
+
+A group is a north pair and the south pair below it. Eight groups of two
+pairs at 43.4 um a pair (two macros and the pin channel) take 347 um of each
+row, and the 64x256 takes 33 um more of the north row, inside the 460 um from
+x = 50 to 510. The pin channel holds only hold buffers and input multiplexers.
+Each group's registers (write buffer, read capture) sit in a fenced region at
+the channel's mouth, and soft blockages keep other cells out of the mouths.
+
+Pins
+~~~~
+
+The west edge has 845 signal pins and the east edge 931, on M4 (48 nm pitch)
+and M6 (64 nm pitch). Over the 102 um edge, M4 has 2,125 tracks and M6 1,594,
+so with every second track used both edges fit with room to spare. Pins are
+grouped by interface in the order of the interface specification's port table,
+with ``clk`` and ``rst_n`` at the middle of the west edge.
+
+Long buses
+~~~~~~~~~~
+
+The buses that cross the whole strip are the feedthrough (257 wires), the
+attribute write bus (about 270), the read data bus (257), and the read
+requests and credits (about 20), some 800 wires in any cross-section. They run
+on M6 across the full height (1,594 tracks) and on M4 in the channel, which is
+about 57 um tall (1,190 tracks), before the power grid's via stacks take their
+share. M5 and M7 carry the crossings. The bus plan, taken from the routed
+database, gives each bus's length, layers, stations, repeaters and the worst
+slack of each segment.
+
+Power grid
+~~~~~~~~~~
+
+The cell rails are on M1 and M2. Horizontal straps on M8 and vertical straps
+on M9 carry the supply, with stacked vias down to the rails and to the macros'
+M4 supply stripes. The supply pins are the M9 straps. Signals use M1 to M7.
+The static drop must stay within 2% of the supply on each rail, with 1.2 mW for
+each 128x64, 2.5 mW for the 64x256 and 1.0 mW for the 64x64, which together
+are 41.9 mW of the macros alone.
+
+Throughput
+----------
+
+The unit takes one header a clock. A strip segment or a point is one header,
+so the unit sets up one primitive a clock, and a list segment needs two
+headers, so lists run at one segment every two clocks. The walker fills all
+``LANES`` lanes across row and column boundaries, so primitives of up to
+``LANES`` fragments leave at one a clock and longer ones at ``LANES``
+fragments a clock. With eight beats in a slot the write port limits the unit
+to one header every eight clocks (0.125 a clock).
+
+The setup queue's macro has one port. While descriptors wait in it, the
+walker's reads own the port and setup is held by withheld credits, so a
+backlog of N descriptors drains in about N clocks, after which the bypass
+restores one primitive a clock.
