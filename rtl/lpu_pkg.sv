@@ -9,7 +9,7 @@ package lpu_pkg;
   localparam int SCREEN_MAX = 8191;
 
   // Descriptor credits between setup and the setup queue
-  localparam int DESC_CREDITS = 64;
+  localparam int DESC_CREDITS = 32;
 
   // Core reset: synchronizer stages and reset tree depth
   localparam int RESET_SYNC_STAGES = 2;
