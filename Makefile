@@ -12,6 +12,8 @@ all:
 -include tools/pnr.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include tb/scan/scan.mk
+-include scripts/bus_plan.mk
 
 # Protocol models, outside CI
 model:
