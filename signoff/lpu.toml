@@ -1,0 +1,65 @@
+include = "signoff/lpu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/lpu.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# Scan inserted by the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flip-flop but the reset synchronizer's for a scan flop and stitches the chains, which scan_en holds off in functional mode"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_state.u_ahb_slave.readback_req"]
+reason = "readback request, held high until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_state.u_readback.ack"]
+reason = "readback acknowledge, held high until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_tree.branch_stage", "u_line_state.idle_hold"]
+reason = "status bits, core in reset and core idle, each straight from a register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_state.u_ahb_slave.request_entry", "u_line_state.u_ahb_slave.request_half"]
+reason = "readback address, held from the request until the acknowledge and read only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line_state.u_readback.data_hold"]
+reason = "readback data, held from its capture until the next readback and read only after the synchronized acknowledge"
+
+# Kit macros
+[[macro]]
+name = "fakeram7_128x64"
+
+[[macro]]
+name = "fakeram7_64x256"
+
+[[macro]]
+name = "fakeregfile_64x64"
