@@ -72,7 +72,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -49,8 +49,8 @@ A core reset alone:
   table read answers with ERROR while the core is in reset.
 
 While the core reset is asserted the hold rules of the outputs do not apply:
-``attr_rdata``, ``attr_cred_slot`` and ``frag_data`` can change in the first
-cycle of a reset, with their valid bits low.
+``attr_rdata``, ``attr_cred_slot``, ``frag_data`` and ``ft_out_data`` can
+change while the reset is asserted, with their valid bits low.
 
 Every clock gate is open while its domain's reset is asserted, so a reset
 reaches registers behind a closed gate (for example the fragment output bank
@@ -75,7 +75,7 @@ core side finishes it without effect.
 Ports
 -----
 
-The fragment width follows the sizing parameter ``LANES`` (4 in this design).
+The fragment width follows the sizing parameter ``LANES`` (2 in this design, see the design plan, section Size).
 
 ==================== ===== ====== ========================================
 Port                 Width Dir    Function
@@ -170,7 +170,7 @@ taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
 ============= ====== ======== =================================================
 Address       Name   Access   Contents
 ============= ====== ======== =================================================
-0x000         ID     RO       0x4C50_0001 with LANES in bits 11:8 (0x4C50_0401)
+0x000         ID     RO       0x4C50_0001 with LANES in bits 11:8 (0x4C50_0201)
 0x004         STATUS RO       Bit 0 idle, bit 1 core in reset, others zero
 0x800 + 8v    TABLE  RW       Entry v (0 to 63), bits 31:0
 0x804 + 8v    TABLE  RW       Entry v, bits 63:32
