@@ -1,7 +1,7 @@
 # Irvine-LPU build
 
 BUILD ?= build
-LANES ?= 4
+LANES ?= 2
 THREADS ?= 4
 
 .PHONY: all model

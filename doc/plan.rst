@@ -190,6 +190,28 @@ Feedthrough out              250     438        Register next to the pins
 AHB-Lite (``hclk``)          560     669        Slave in the west band
 ============================ ======= ========== ============================
 
+Size
+----
+
+The sizing parameter ``LANES`` sets the number of lanes. Trial synthesis of
+the whole design at the slow corner gave these counts (the synthesis runs are
+recorded in the runs table):
+
+======= ======== ========== =========================
+LANES   Cells    Registers  Area with macros (um2)
+======= ======== ========== =========================
+4       119,172  42,351     32,800
+2       97,372   35,493     29,354
+======= ======== ========== =========================
+
+A lane is about 10,200 cells, so three lanes would give about 108,000. Two
+lanes come nearest the planned 85,000 cells, so the design uses
+``LANES = 2``. The setup queue (14,500 cells, most of them the flop tail that
+takes descriptors in flight while the macro drains), setup (about 29,000)
+and the walker (7,700) make up most of the rest. Every register of the ASAP7
+library that the flow can scan has only an inverted output, so most registers
+carry an inverter, which is a large share of the count.
+
 Floorplan
 ---------
 
@@ -197,11 +219,10 @@ Outline
 ~~~~~~~
 
 The macros take 13,347 um2 (32 x 16.72 x 21.6 um, 33.25 x 46.8 um and
-8.36 x 28 um). The plan's estimate of the cell area is 16,000 um2, hold
-buffers on the macro inputs included. At the starting utilization of 56%
-the core is (13,347 + 16,000) / 0.56 = 52,400 um2, which at 5:1 gives about
-512 by 102 um. Trial synthesis gives the real cell area, and RTL freeze fixes
-the outline.
+8.36 x 28 um). Trial synthesis at ``LANES = 2`` gives 16,007 um2 of cells
+before the hold buffers on the macro inputs. At the starting utilization of
+56% the core is (13,347 + 16,007) / 0.56 = 52,418 um2, which at 5:1 gives
+about 512 by 102 um. RTL freeze fixes the outline on the placement grid.
 
 Regions
 ~~~~~~~

@@ -3,7 +3,7 @@
 module lpu
   import lpu_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // Clocks and resets
   input  logic                   clk,
