@@ -176,14 +176,35 @@ module lpu_ahb_slave #(
   assign ahb_hresp = response_error;
   assign ahb_hrdata = read_data;
 
-  // Write the table in the data phase. Drop a write whose data phase meets
-  // the fabric reset, because the master is then in reset too.
-  assign table_wen = write_pending & ~hrst;
-  assign table_waddr = phase_entry;
-  assign table_wdata = {ahb_hwdata, ahb_hwdata};
+  // Register the write at the end of its data phase and write the table one
+  // cycle later, so that the table's inputs come from registers and not from
+  // the pins. Drop a write whose data phase meets the fabric reset, because
+  // the master is then in reset too, but finish one that was registered.
+  logic        write_valid;
+  logic [5:0]  write_entry;
+  logic [7:0]  write_bytes;
+  logic [31:0] write_data;
+
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_pending;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    write_entry <= phase_entry;
+    write_bytes <= phase_bytes;
+    write_data <= ahb_hwdata;
+  end
+
+  assign table_wen = write_valid;
+  assign table_waddr = write_entry;
+  assign table_wdata = {write_data, write_data};
 
   for (genvar index = 0; index < 8; index++) begin : g_mask
-    assign table_wmask[8*index +: 8] = {8{phase_bytes[index]}};
+    assign table_wmask[8*index +: 8] = {8{write_bytes[index]}};
   end
 
   // Keep a raised request through a fabric reset until the core answers it,

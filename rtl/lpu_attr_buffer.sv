@@ -64,7 +64,7 @@ module lpu_attr_buffer
   // Write bus middle station
   logic              wbus_mid_valid;
   logic [6:0]        wbus_mid_slot;
-  logic [GROUPS-1:0] wbus_mid_group;
+  logic [GROUPS-1:0] wbus_mid_target;
   logic [255:0]      wbus_mid_data;
   logic              wbus_mid_clk;
 
@@ -78,7 +78,7 @@ module lpu_attr_buffer
 
   always_ff @(posedge clk) begin
     wbus_mid_slot <= ingress_slot;
-    wbus_mid_group <= ingress_group;
+    wbus_mid_target <= ingress_group;
   end
 
   lpu_clock_gate u_wbus_mid_gate (
@@ -94,11 +94,12 @@ module lpu_attr_buffer
   end
 
   // Read request east ingress
+  // Only the group of the beat, (3 slot + beat) mod 8, is computed ahead of this register. Each group decodes it
+  // after the hop across the strip.
   logic       rreq_east_valid;
+  logic [2:0] rreq_east_target;
   logic [6:0] rreq_east_slot;
-  logic [2:0] rreq_east_beat;
   logic       rreq_east_last;
-  logic [2:0] rreq_east_group;
 
   always_ff @(posedge clk) begin
     if (rst_east) begin
@@ -109,19 +110,16 @@ module lpu_attr_buffer
   end
 
   always_ff @(posedge clk) begin
+    rreq_east_target <= attr_rreq_slot[2:0] + {attr_rreq_slot[1:0], 1'b0} + attr_rreq_beat;
     rreq_east_slot <= attr_rreq_slot;
-    rreq_east_beat <= attr_rreq_beat;
     rreq_east_last <= attr_rreq_last;
   end
 
-  // Group of the beat, (3 slot + beat) mod 8
-  assign rreq_east_group = rreq_east_slot[2:0] + {rreq_east_slot[1:0], 1'b0} + rreq_east_beat;
-
-  // Read request middle station
-  logic              rreq_mid_valid;
-  logic [6:0]        rreq_mid_slot;
-  logic [GROUPS-1:0] rreq_mid_group;
-  logic              rreq_mid_last;
+  // Read request middle station, for the release and the data station selects
+  logic       rreq_mid_valid;
+  logic       rreq_mid_west;
+  logic [6:0] rreq_mid_slot;
+  logic       rreq_mid_last;
 
   always_ff @(posedge clk) begin
     if (rst_mid) begin
@@ -132,9 +130,9 @@ module lpu_attr_buffer
   end
 
   always_ff @(posedge clk) begin
+    rreq_mid_west <= rreq_east_target < 3'(HALF);
     rreq_mid_slot <= rreq_east_slot;
     rreq_mid_last <= rreq_east_last;
-    rreq_mid_group <= GROUPS'(1) << rreq_east_group;
   end
 
   // Groups
@@ -146,11 +144,11 @@ module lpu_attr_buffer
       .clk      (clk),
       .rst      (rst_mid),
       .scan_en  (scan_en),
-      .wr_valid (wbus_mid_valid & wbus_mid_group[group]),
+      .wr_valid (wbus_mid_valid & wbus_mid_target[group]),
       .wr_slot  (wbus_mid_slot),
       .wr_data  (wbus_mid_data),
-      .rd_valid (rreq_mid_valid & rreq_mid_group[group]),
-      .rd_slot  (rreq_mid_slot),
+      .rd_valid (rreq_east_valid & (rreq_east_target == 3'(group))),
+      .rd_slot  (rreq_east_slot),
       .rd_data  (group_data[group]),
       .credit   (group_credit[group])
     );
@@ -165,28 +163,22 @@ module lpu_attr_buffer
     end
   end
 
-  // Data station selects, west half and east half
-  logic            rsel_west_valid;
-  logic [HALF-1:0] rsel_west_group;
-  logic            rsel_east_valid;
-  logic [HALF-1:0] rsel_east_group;
+  // Data station valids, west half and east half
+  logic rsel_west_valid;
+  logic rsel_east_valid;
 
   always_ff @(posedge clk) begin
     if (rst_mid) begin
       rsel_west_valid <= 1'b0;
       rsel_east_valid <= 1'b0;
     end else begin
-      rsel_west_valid <= rreq_mid_valid & |rreq_mid_group[HALF-1:0];
-      rsel_east_valid <= rreq_mid_valid & |rreq_mid_group[GROUPS-1:HALF];
+      rsel_west_valid <= rreq_mid_valid & rreq_mid_west;
+      rsel_east_valid <= rreq_mid_valid & ~rreq_mid_west;
     end
   end
 
-  always_ff @(posedge clk) begin
-    rsel_west_group <= rreq_mid_group[HALF-1:0];
-    rsel_east_group <= rreq_mid_group[GROUPS-1:HALF];
-  end
-
   // Nearest data stations
+  // A group drives zeros unless it answers a read, so each station only ORs its four groups.
   logic [255:0] near_west_data;
   logic [255:0] near_east_data;
   logic         rdata_near_west_valid;
@@ -200,8 +192,8 @@ module lpu_attr_buffer
     near_west_data = '0;
     near_east_data = '0;
     for (int group = 0; group < HALF; group++) begin
-      near_west_data = near_west_data | (group_data[group] & {256{rsel_west_group[group]}});
-      near_east_data = near_east_data | (group_data[HALF + group] & {256{rsel_east_group[group]}});
+      near_west_data = near_west_data | group_data[group];
+      near_east_data = near_east_data | group_data[HALF + group];
     end
   end
 
@@ -267,11 +259,17 @@ module lpu_attr_buffer
     rdata_mid_data <= rdata_near_west_data;
   end
 
+  // rdata_east_select is a copy of rdata_east_valid for the output multiplexer, so that the clock gate's enable
+  // stays off the select's buffer tree of 256 loads.
+  logic rdata_east_select;
+
   always_ff @(posedge clk) begin
     if (rst_east) begin
       rdata_east_valid <= 1'b0;
+      rdata_east_select <= 1'b0;
     end else begin
       rdata_east_valid <= rdata_near_east_valid;
+      rdata_east_select <= rdata_near_east_valid;
     end
   end
 
@@ -310,11 +308,12 @@ module lpu_attr_buffer
     .gclk        (rdata_out_clk)
   );
 
+  // Select by the east station, which lies beside this register, rather than by the far middle one
   always_ff @(posedge rdata_out_clk) begin
-    if (rdata_mid_valid) begin
-      attr_rdata <= rdata_mid_data;
-    end else begin
+    if (rdata_east_select) begin
       attr_rdata <= rdata_east_data;
+    end else begin
+      attr_rdata <= rdata_mid_data;
     end
   end
 
@@ -369,7 +368,8 @@ module lpu_attr_buffer
   assign idle = ingress_idle & ~read_busy_mid;
 
   // Two reads never meet at the output
-  output_collision : assert property (@(posedge clk) disable iff (rst_east)
+  // The check waits for a known low reset, because a four-state simulation starts with the reset tree unknown.
+  output_collision : assert property (@(posedge clk) disable iff (rst_east !== 1'b0)
     !(rdata_mid_valid && rdata_east_valid));
 
 endmodule

@@ -29,44 +29,44 @@ module lpu_attr_write_ingress
 
   localparam int DEPTH = 2;
   localparam int GROUP_CREDITS = 2;
+  localparam int QUARTERS = 4;
 
-  logic                   ready_q;
-  logic [DEPTH-1:0]       entry_valid;
-  logic [DEPTH-1:0][6:0]  entry_slot;
-  logic [DEPTH-1:0][2:0]  entry_group;
+  logic [QUARTERS-1:0]     move_down;
+  logic [DEPTH-1:0]        entry_valid;
+  logic [DEPTH-1:0][6:0]   entry_slot;
+  logic [DEPTH-1:0][2:0]   entry_group;
   logic [DEPTH-1:0][255:0] entry_data;
-  logic                   write_pointer;
-  logic                   read_pointer;
-  logic [GROUPS-1:0][1:0] credit_count;
-  logic [GROUPS-1:0]      has_credit;
-  logic [GROUPS-1:0]      credit_full;
-  logic [SLOTS-1:0]       pending_next;
+  logic [GROUPS-1:0][1:0]  credit_count;
+  logic [GROUPS-1:0]       has_credit;
+  logic [GROUPS-1:0]       credit_full;
+  logic [SLOTS-1:0]        pending_next;
 
-  logic             accept;
-  logic [2:0]       in_group;
-  logic             head_valid;
-  logic [2:0]       head_group;
-  logic             leave;
+  logic              accept;
+  logic [2:0]        in_group;
+  logic              leave;
   logic [GROUPS-1:0] take;
-  logic [DEPTH-1:0] entry_valid_next;
+  logic [DEPTH-1:0]  load;
+  logic              full_next;
 
-  // Accept on the registered ready, closed during reset
-  assign in_ready = ready_q & ~rst;
+  // Accept while entry 1 is free, closed during reset
+  assign in_ready = ~entry_valid[1] & ~rst;
   assign accept = in_valid & in_ready;
 
   // Group of the beat, (3 slot + beat) mod 8
   assign in_group = in_slot[2:0] + {in_slot[1:0], 1'b0} + in_beat;
 
-  // Capture entries on a gated clock
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic load;
-    logic entry_clk;
+  // Keep the oldest beat in entry 0, so that the write bus leaves straight
+  // from registers. A departure moves entry 1 down, and a beat fills the
+  // lower entry that is free after it.
+  assign load[0] = accept & ~entry_valid[0] | leave & (entry_valid[1] | accept);
+  assign load[1] = accept & entry_valid[0] & ~leave;
 
-    assign load = accept & (write_pointer == entry[0]);
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
 
     lpu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (load[entry]),
       .reset       (1'b0),
       .test_enable (scan_en),
       .gclk        (entry_clk)
@@ -76,10 +76,20 @@ module lpu_attr_write_ingress
     logic [2:0]   group_q;
     logic [255:0] data_q;
 
-    always_ff @(posedge entry_clk) begin
-      slot_q <= in_slot;
-      group_q <= in_group;
-      data_q <= in_data;
+    if (entry == 0) begin : g_head
+      always_ff @(posedge entry_clk) begin
+        slot_q <= move_down[0] ? entry_slot[1] : in_slot;
+        group_q <= move_down[0] ? entry_group[1] : in_group;
+        for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+          data_q[64*quarter +: 64] <= move_down[quarter] ? entry_data[1][64*quarter +: 64] : in_data[64*quarter +: 64];
+        end
+      end
+    end else begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        slot_q <= in_slot;
+        group_q <= in_group;
+        data_q <= in_data;
+      end
     end
 
     assign entry_slot[entry] = slot_q;
@@ -87,58 +97,50 @@ module lpu_attr_write_ingress
     assign entry_data[entry] = data_q;
   end
 
-  // Leave in order once the head's group has a credit
+  // Leave in order once the oldest beat's group has a credit
   for (genvar group = 0; group < GROUPS; group++) begin : g_credit
     assign has_credit[group] = credit_count[group] != 2'd0;
     assign credit_full[group] = credit_count[group] == 2'(GROUP_CREDITS);
-    assign take[group] = leave & (head_group == group[2:0]);
+    assign take[group] = entry_valid[0] & (entry_group[0] == group[2:0]) & has_credit[group];
   end
 
-  assign head_valid = entry_valid[read_pointer];
-  assign head_group = entry_group[read_pointer];
-  assign leave = head_valid & has_credit[head_group];
+  assign leave = |take;
 
   assign out_valid = leave;
-  assign out_slot = entry_slot[read_pointer];
-  assign out_data = entry_data[read_pointer];
+  assign out_slot = entry_slot[0];
+  assign out_data = entry_data[0];
 
   always_comb begin
     out_group = '0;
-    out_group[head_group] = 1'b1;
+    out_group[entry_group[0]] = 1'b1;
   end
 
-  // Update occupancy and ready
-  always_comb begin
-    entry_valid_next = entry_valid;
-    if (leave) begin
-      entry_valid_next[read_pointer] = 1'b0;
-    end
-    if (accept) begin
-      entry_valid_next[write_pointer] = 1'b1;
-    end
-  end
+  // Update occupancy
+  assign full_next = entry_valid[0] & ~leave & (entry_valid[1] | accept);
 
+  // move_down holds a copy of entry_valid[1] for each quarter of the entry 0
+  // multiplexer, so that no select drives more than 74 loads and the
+  // occupancy logic stays off their buffer trees.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      ready_q <= 1'b1;
+      move_down <= '0;
     end else begin
-      entry_valid <= entry_valid_next;
-      write_pointer <= write_pointer ^ accept;
-      read_pointer <= read_pointer ^ leave;
-      ready_q <= ~&entry_valid_next;
+      entry_valid[0] <= accept | entry_valid[1] | entry_valid[0] & ~leave;
+      entry_valid[1] <= full_next;
+      move_down <= {QUARTERS{full_next}};
     end
   end
 
-  // Count credits per group
+  // Count credits per group, with the late take as the last select
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       if (rst) begin
         credit_count[group] <= 2'(GROUP_CREDITS);
+      end else if (take[group]) begin
+        credit_count[group] <= credit_count[group] - {1'b0, ~credit_return[group]};
       end else begin
-        credit_count[group] <= credit_count[group] - {1'b0, take[group]} + {1'b0, credit_return[group]};
+        credit_count[group] <= credit_count[group] + {1'b0, credit_return[group]};
       end
     end
   end
@@ -168,7 +170,8 @@ module lpu_attr_write_ingress
   assign idle = ~|entry_valid & &credit_full;
 
   // No credit returns to a group that holds both
-  credit_overflow : assert property (@(posedge clk) disable iff (rst)
+  // The check waits for a known low reset, because a four-state simulation starts with the reset tree unknown.
+  credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (credit_return & credit_full & ~take) == '0);
 
 endmodule
