@@ -18,3 +18,40 @@ all:
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
+
+# Continuous integration: the function checks, the flow at full size, the
+# project's own layout checks and equivalence of the final netlist
+CI_DIR = $(BUILD)/ci
+SIGNOFF_JOBS ?= 4
+CI_STEPS = function synth final flow-check floorplan-check early scan-shift xcheck eqcheck
+
+.PHONY: ci ci-function ci-early ci-floorplan-check
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -n 3 $(CI_DIR)/$$step.log | sed 's/^/  /'; \
+	  else \
+	    failed=$$((failed + 1)); tail -n 25 $(CI_DIR)/$$step.log | sed 's/^/  /'; echo "  FAIL, see $(CI_DIR)/$$step.log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run signoff/lpu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+ci-synth: synth
+ci-final: final
+ci-flow-check: flow-check
+ci-floorplan-check: pnr-floorplan-check
+ci-scan-shift: scan-shift
+ci-xcheck: xcheck
+
+ci-early:
+	signoff run signoff/lpu.toml --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
+
+ci-eqcheck:
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/lpu_final.v

@@ -155,9 +155,11 @@ Pipeline and latency
      - Register stages
      - Latency
    * - Attribute read
-     - East ingress (1), middle station (2), macro address at the group (3),
-       nearest data station (4), middle or east station (5), east output (6).
-       Groups nearer the east add delay registers.
+     - East ingress (1), the group's own request register (2), the macro
+       read (3), the west or east near station (4), the middle station for
+       the west half or an east station for the east half (5), east output
+       (6). Each group drives zeros outside its answer cycle, so the near
+       stations only OR their four groups.
      - 6 cycles, the limit
    * - Feedthrough
      - West edge (1), middle (2), east edge (3), for every bit
@@ -251,12 +253,13 @@ Regions
      - 470 to 510
      - Fragment output, read ingress and output, feedthrough output
 
-A group is a north pair and the south pair below it. Eight groups of two
-pairs at 43.4 um a pair (two macros and the pin channel) take 347 um of each
-row, and the 64x256 takes 33 um more of the north row, inside the 460 um from
-x = 50 to 510. The pin channel holds only hold buffers and input multiplexers.
-Each group's registers (write buffer, read capture) sit in a fenced region at
-the channel's mouth, and soft blockages keep other cells out of the mouths.
+A group is a north pair and the south pair below it. Each row holds eight
+pairs of 43.4 um (two macros and the pin channel), 347 um in all, and the
+64x256 takes 33 um more of the north row, inside the 460 um from x = 50 to
+510. The pin channel holds only hold buffers and input multiplexers. Each
+group's registers (write buffer, read request and selects) sit in a fenced
+region at the channel's mouth, and soft blockages keep other cells out of the
+mouths.
 
 Pins
 ~~~~

@@ -175,5 +175,5 @@ nearest data station (the middle or east station and the east output
 register), which only delay a checked result by a fixed two cycles, the
 256-bit data and its clock gates, the split of the read data path into a
 west and an east half, and ``idle``. The ingress and the buffer are modelled
-as ordered queues rather than with pointers, and a core reset takes effect
+as ordered queues, as the RTL builds them, and a core reset takes effect
 in one cycle on every register at once, as the three reset branches do.

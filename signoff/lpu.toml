@@ -57,9 +57,18 @@ reason = "readback data, held from its capture until the next readback and read 
 # Kit macros
 [[macro]]
 name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Inputs that the AHB-Lite slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave takes a transfer on htrans[1] alone and has no use for the burst, protection or lock attributes"
