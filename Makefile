@@ -14,6 +14,7 @@ all:
 -include flow/flow.mk
 -include tb/scan/scan.mk
 -include scripts/bus_plan.mk
+-include flow/handoff.mk
 
 # Protocol models, outside CI
 model:
@@ -55,3 +56,27 @@ ci-early:
 
 ci-eqcheck:
 	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/lpu_final.v
+
+# Sign-off: the final layout from the committed files, the sign-off command,
+# and the project's own scripts for what the command does not measure
+SIGNOFF_STEPS = utilization slvt skew flow-check floorplan-check scan-shift xcheck bus-plan handoff
+
+.PHONY: signoff signoff-run
+signoff: gds
+	@$(MAKE) --no-print-directory signoff-run
+
+signoff-run:
+	@passed=0; failed=0; \
+	echo "signoff: the sign-off command, whole"; \
+	if signoff run signoff/lpu.toml -j $(SIGNOFF_JOBS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  case $$step in \
+	    utilization|slvt|skew) target=pnr-$$step; check_def="PNR_CHECK_DEF=$(PNR_DIR)/6_final.def PNR_CHECK_ROUTED=1";; \
+	    floorplan-check) target=pnr-floorplan-check; check_def="PNR_CHECK_DEF=$(PNR_DIR)/6_final.def PNR_CHECK_ROUTED=1";; \
+	    *) target=$$step; check_def="";; \
+	  esac; \
+	  if $(MAKE) --no-print-directory $$target $$check_def; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
