@@ -1,10 +1,14 @@
 include = "signoff/lpu.limits.toml"
 design = "design.json"
 
+# The layout's folder, which a trial run can point elsewhere with -D layout=...
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/lpu.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Timing modes
 [[mode]]
