@@ -1,0 +1,101 @@
+# Abstract and pin order
+
+set platform $::env(PLATFORM_DIR)
+set layout $::env(HANDOFF_LAYOUT)
+set out $::env(HANDOFF_DIR)
+fconfigure stdout -buffering line
+puts "handoff: layout views of [file tail $layout]"
+
+# Read the layout, a database or a DEF
+if {[file extension $layout] eq ".odb"} {
+  read_db $layout
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_def $layout
+}
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+
+# Write the abstract
+# Every layer is blocked over the whole die, since the neighbours abut the long edges and nothing is routed across.
+write_abstract_lef -bloat_occupied_layers $out/lpu.lef
+puts "handoff: wrote lpu.lef"
+
+# Sort the pins by edge
+set rows {west {} east {} supply {}}
+set failures 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        dict lappend rows supply [list $x [[$box getTechLayer] getName] $name \
+          [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      }
+    }
+    continue
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    puts "FAIL: $name has [llength $boxes] pin shapes"
+    incr failures
+    continue
+  }
+  set box [lindex $boxes 0]
+  if {[$box xMin] == [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set edge east
+  } else {
+    puts "FAIL: $name is on neither the west nor the east edge"
+    incr failures
+    continue
+  }
+
+  # Mark inputs that drive nothing, which have no timing arc
+  set use ""
+  if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 0} {
+    set use unread
+  }
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict lappend rows $edge [list $y [[$box getTechLayer] getName] [string tolower [$bterm getIoType]] $name $use]
+}
+
+# Write the pin order
+set file [open $out/lpu_pins.txt w]
+puts $file "# Pin order of lpu, from [file tail $layout]"
+puts $file "# Signal pins by edge from south to north, supply straps from west to east. Positions in um from the"
+puts $file "# south-west corner of the die, at the centre of each pin shape."
+puts $file [format "die %.3f %.3f" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+foreach edge {west east} {
+  set pins [lsort -real -index 0 [dict get $rows $edge]]
+  puts $file "\n# $edge edge, [llength $pins] pins: edge, y, layer, direction, pin"
+  foreach pin $pins {
+    puts $file [string trimright [format "%-6s %8.3f  %-3s %-7s %s %s" $edge {*}$pin]]
+  }
+  puts "handoff: [llength $pins] pins on the $edge edge"
+}
+set straps [lsort -real -index 0 [dict get $rows supply]]
+puts $file "\n# supply straps, [llength $straps] shapes: x, layer, net, south end, north end"
+foreach strap $straps {
+  puts $file [format "supply %8.3f  %-3s %-3s %8.3f %8.3f" {*}$strap]
+}
+close $file
+puts "handoff: wrote lpu_pins.txt with [llength $straps] supply straps"
+
+if {$failures} {
+  puts "FAIL: $failures pins out of place"
+  exit 1
+}
