@@ -22,7 +22,10 @@ SYNTH_LIBS = $(foreach vt,LVT RVT SLVT, \
 SYNTH_SDC = constraints/func.sdc
 SYNTH_STAGES = $(BUILD_REAL)/synth/eqcheck/in/stages
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
+
+# The project-wide name of the equivalence check
+equivalence: eqcheck
 
 synth: $(BUILD)/synth/lpu.v
 
