@@ -24,7 +24,7 @@ model:
 # project's own layout checks and equivalence of the final netlist
 CI_DIR = $(BUILD)/ci
 SIGNOFF_JOBS ?= 4
-CI_STEPS = function synth final flow-check floorplan-check early scan-shift xcheck eqcheck
+CI_STEPS = function synth final flow-check floorplan-check early scan-shift xcheck equivalence
 
 .PHONY: ci ci-function ci-early ci-floorplan-check
 ci:
@@ -54,8 +54,8 @@ ci-xcheck: xcheck
 ci-early:
 	signoff run signoff/lpu.toml --early $(PNR_DIR)/2_place.def --out $(CI_DIR)/early
 
-ci-eqcheck:
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/lpu_final.v
+ci-equivalence:
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/lpu_final.v
 
 # Sign-off: the final layout from the committed files, the sign-off command,
 # and the project's own scripts for what the command does not measure

@@ -76,3 +76,9 @@ model = ["models/fakeregfile_64x64.sv"]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "the slave takes a transfer on htrans[1] alone and has no use for the burst, protection or lock attributes"
+
+# Header bits that the specification gives no use
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[72]", "hdr_data[73]", "hdr_data[74]", "hdr_data[75]", "hdr_data[76]", "hdr_data[77]", "hdr_data[78]", "hdr_data[79]", "hdr_data[80]", "hdr_data[81]", "hdr_data[82]", "hdr_data[83]", "hdr_data[103]", "hdr_data[137]", "hdr_data[138]", "hdr_data[139]", "hdr_data[140]", "hdr_data[141]", "hdr_data[142]", "hdr_data[143]", "hdr_data[144]", "hdr_data[145]", "hdr_data[146]", "hdr_data[147]", "hdr_data[148]", "hdr_data[149]", "hdr_data[150]", "hdr_data[151]", "hdr_data[152]", "hdr_data[153]", "hdr_data[154]", "hdr_data[155]", "hdr_data[156]", "hdr_data[157]", "hdr_data[158]", "hdr_data[159]", "hdr_data[160]", "hdr_data[161]", "hdr_data[162]", "hdr_data[163]", "hdr_data[164]", "hdr_data[165]", "hdr_data[166]", "hdr_data[167]", "hdr_data[168]", "hdr_data[169]", "hdr_data[170]", "hdr_data[171]", "hdr_data[172]", "hdr_data[173]", "hdr_data[174]", "hdr_data[175]", "hdr_data[176]", "hdr_data[177]", "hdr_data[178]", "hdr_data[179]", "hdr_data[180]", "hdr_data[181]", "hdr_data[182]", "hdr_data[183]", "hdr_data[184]", "hdr_data[185]", "hdr_data[186]", "hdr_data[187]", "hdr_data[188]", "hdr_data[189]", "hdr_data[190]", "hdr_data[191]"]
+reason = "the reserved bits 191:137, the sign of 1/w and the 12 low fraction bits of 1/w, which the perspective parameter leaves out by the interface specification's rule"
