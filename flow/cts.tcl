@@ -2,31 +2,13 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 2_place 0
-set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 run_hook cts
 
-set core [$block getCoreArea]
-set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ux [expr {[$core xMax] / double($dbu)}]
-set core_width [expr {$core_ux - $core_lx}]
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set spine_master [$db findMaster BUFx8_ASAP7_75t_L]
-
-# Add one placed clock buffer and return its output net
-proc clock_buffer {name master input x y} {
-  set inst [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-# Detach the macros' clock pins, which are joined to the register tree once it is built
+# Detach the macros' clock pins
+# Left on the clock nets, the builder gives the macros a tree of their own that is far earlier than the registers',
+# so they are joined to the register tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -34,111 +16,114 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     set port [clock_port $iterm]
+    if {[[$iterm getNet] getName] ne $port} {
+      error "flow: [$inst getName]/$pin is not on the $port port's own net"
+    }
     lappend macro_clocks [list $inst $pin $port]
     $iterm disconnect
   }
 }
 puts "flow: [llength $macro_clocks] macro clock pins detached"
 
-# Lay the core clock trunk from the west pin to the middle of the strip
-# Buffers sit on the pin's row, every 80 um, and the last one stands at the middle.
-set clock_port_net [[$block findBTerm clk] getNet]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set spine_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set middle_x [expr {$core_lx + $core_width / 2}]
-set loads {}
-foreach iterm [$clock_port_net getITerms] {
-  lappend loads $iterm
-}
-foreach iterm $loads {
-  $iterm disconnect
-}
-set net $clock_port_net
-set steps [expr {int(ceil(($middle_x - $core_lx) / 80.0))}]
-for {set step 0} {$step <= $steps} {incr step} {
-  set x [expr {$core_lx + 1.0 + ($middle_x - $core_lx - 1.0) * $step / $steps}]
-  set net [clock_buffer clock_trunk$step $trunk_master $net $x $spine_y]
-}
-
-# Split the spine east and west in halves, so that every leaf is as far from the middle
-# Each level halves the span, and after three levels eight leaves cover equal slices of the strip.
-set nodes [list [list $net $middle_x]]
-set span [expr {$core_width / 2}]
-for {set level 1} {$level <= 3} {incr level} {
-  set span [expr {$span / 2}]
-  set next {}
-  foreach node $nodes {
-    lassign $node net x
-    foreach side {-1 1} {
-      set child_x [expr {$x + $side * $span}]
-      set name clock_spine${level}_[llength $next]
-      lappend next [list [clock_buffer $name $spine_master $net $child_x $spine_y] $child_x]
-    }
-  }
-  set nodes $next
-}
-set leaf_nets [lmap node $nodes {lindex $node 0}]
-set slice [expr {$core_width / [llength $leaf_nets]}]
-puts [format "flow: clock spine with %d leaves, slices of %.1f um" [llength $leaf_nets] $slice]
-
-# Hang each sink of the core clock on the leaf of its slice
-foreach iterm $loads {
-  set x [lindex [inst_xy [$iterm getInst]] 0]
-  set leaf [expr {min([llength $leaf_nets] - 1, max(0, int(($x - $core_lx) / $slice)))}]
-  $iterm connect [lindex $leaf_nets $leaf]
-}
-
-# Legalize the trunk and spine buffers
-detailed_placement
-
-# Build the trees under the leaves, the clock gates and the fabric clock
-set tree_nets $leaf_nets
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL" && $gated ne ""} {
-      lappend tree_nets $gated
-    }
-  }
-}
-lappend tree_nets [[$block findBTerm hclk] getNet]
-set tree_names [lmap net $tree_nets {$net getName}]
-puts "flow: building trees on [llength $tree_names] nets"
-clock_tree_synthesis -clk_nets $tree_names \
+# Build both trees from their ports
+# The builder balances the branches behind the clock gates against the free ones. From the clk pin at the middle
+# of the west edge it lays a trunk to the middle of the strip and branches east and west from there. hclk gets a
+# tree of three levels in the west band.
+puts "flow: clock_tree_synthesis"
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx8_ASAP7_75t_L -max_skew 20
+  -no_inverters -max_skew 40
 
-# Join each macro clock pin to the net of the nearest register of its clock
-set registers {}
-foreach candidate [$block getInsts] {
-  if {![string match SDF* [[$candidate getMaster] getName]]} continue
-  set clock_pin [$candidate findITerm CLK]
-  lappend registers [list [clock_port $clock_pin] [$clock_pin getNet] {*}[inst_xy $candidate]]
+# Find the port of a clock pin through buffers alone
+proc buffered_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[lindex $driver 0] eq "port"} {
+      return [lindex $driver 1]
+    }
+    set inst [[lindex $driver 1] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
 }
+
+# Collect the leaf buffers of the registers that no clock gate covers
+set leaf_buffers {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set driver [net_driver [$clock_pin getNet]]
+  if {[lindex $driver 0] ne "pin"} continue
+  set buffer [[lindex $driver 1] getInst]
+  if {[dict exists $seen [$buffer getName]]} continue
+  dict set seen [$buffer getName] 1
+  set port [buffered_port $clock_pin]
+  if {$port ne ""} {
+    dict lappend leaf_buffers $port [list $buffer {*}[inst_xy $buffer]]
+  }
+}
+
+# Give each macro clock pin a leaf buffer of its own at the pin
+# The new leaf has the master of the nearest leaf of its clock and takes its input from one level further up, so the
+# macro's edge comes about one buffer ahead of the registers'. The macros' inputs need 50 ps of hold, which the
+# earlier edge covers for the most part, and their setup and read paths have the time to spare.
+set count 0
 foreach entry $macro_clocks {
   lassign $entry inst pin port
-  lassign [inst_xy $inst] macro_x macro_y
+  set box [[$inst findITerm $pin] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set best ""
   set best_distance 1e9
-  foreach register $registers {
-    lassign $register register_port net x y
-    if {$register_port ne $port} continue
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
+  foreach leaf [dict get $leaf_buffers $port] {
+    lassign $leaf buffer x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $buffer
     }
   }
-  [$inst findITerm $pin] connect $best
+  set macro_box [$inst getBBox]
+  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1.5 : 1.5}]
+  set leaf [odb::dbInst_create $block [$best getMaster] macro_clock_buffer$count]
+  set net [odb::dbNet_create $block macro_clock$count]
+  $net setSigType CLOCK
+  set input [[$best findITerm A] getNet]
+  set driver [net_driver $input]
+  if {[lindex $driver 0] eq "pin"} {
+    set input [[[[lindex $driver 1] getInst] findITerm A] getNet]
+  }
+  [$leaf findITerm A] connect $input
+  [$leaf findITerm Y] connect $net
+  [$inst findITerm $pin] connect $net
+  $leaf setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $leaf setPlacementStatus PLACED
+  puts [format "flow: %s/%s beside %s, %.1f um away" [$inst getName] $pin [$best getName] $best_distance]
+  incr count
 }
-puts "flow: macro clock pins joined to the register tree"
+detailed_placement
 
-# Time with the built tree and repair at both corners
+# Time with the built tree
 read_constraints 1
 estimate_parasitics -placement
-puts "flow: repair_timing"
-repair_timing -setup -hold
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup, then hold with a margin, at both corners
+puts "flow: repair_timing -setup"
+repair_timing -setup -setup_margin 10
+puts "flow: repair_timing -hold"
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 report_stage 3_cts
+report_design_area
 save_stage 3_cts

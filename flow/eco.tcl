@@ -2,29 +2,148 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 5_route 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 run_hook eco
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Time the extracted layout at both corners
-puts "flow: extracting the routed layout"
-extract_parasitics -ext_model_file $rules
+# Time the routed layout at both corners on the open extractor's parasitics
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PNR_DIR)/5_route.rcx.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
+# Late rising arrival at a clock pin at the slow corner, in ps
+proc latency {iterm} {
+  set vertex [lindex [[sta::db_to_sta_pin $iterm] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  expr {[sta::time_sta_ui [$path arrival]]}
+}
+
+# Find the registers that a port net reaches, or that reach it, through logic
+proc trace_registers {net forward depth found} {
+  if {$depth == 0} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {$forward != [$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      dict set found $inst 1
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} continue
+    foreach next [$inst getITerms] {
+      if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+        set found [trace_registers [$next getNet] $forward [expr {$depth - 1}] $found]
+      }
+    }
+  }
+  return $found
+}
+
+# Give the port registers that the tree clocks late a light leaf of their own
+# The registers on port paths must stay within 30 ps of the mean arrival, and the tree builder's wire estimate
+# misses some by more. The registers of a leaf that lie more than 20 ps behind move to a new leaf buffer beside
+# them, of the same master and fed from the same net, which drives only them and so switches sooner. That gains
+# about 10 ps. A register more than 30 ps behind whose inputs have 80 ps of setup to spare moves a whole buffer up
+# instead, which gains 50 to 60 ps, more than the input budgets of most port registers can spare.
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[clock_port $clock_pin] eq "clk"} {
+    dict set arrivals $inst [latency $clock_pin]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk hclk rst_n hresetn scan_en test_mode}} continue
+  set port_registers [trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 6 $port_registers]
+}
+set late {}
+set count 0
+global_route -start_incremental
+foreach inst [dict keys $port_registers] {
+  if {![dict exists $arrivals $inst] || [dict get $arrivals $inst] - $mean <= 20} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [net_driver [$clock_pin getNet]]
+  if {[lindex $leaf 0] ne "pin" || ![string match BUF* [[[[lindex $leaf 1] getInst] getMaster] getName]]} continue
+  set leaf [[lindex $leaf 1] getInst]
+  set input_slack [get_property [sta::db_to_sta_pin [$inst findITerm D]] slack_max]
+  if {[dict get $arrivals $inst] - $mean <= 30 || $input_slack < 80} {
+    dict lappend late $leaf $inst
+    continue
+  }
+
+  # Move a register far behind a whole buffer up
+  set old [$clock_pin getNet]
+  set feed [[$leaf findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $feed
+  foreach changed [list $old $feed] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  puts [format "flow: %s moved up from %s, %.1f ps after the mean" [$inst getName] [$leaf getName] \
+    [expr {[dict get $arrivals $inst] - $mean}]]
+  incr count
+}
+
+# Move the other late registers of a leaf to a new leaf
+dict for {leaf registers} $late {
+  set buffer [odb::dbInst_create $block [$leaf getMaster] port_clock_buffer$count]
+  set net [odb::dbNet_create $block port_clock$count]
+  $net setSigType CLOCK
+  set old [[$leaf findITerm Y] getNet]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  set x 0.0
+  set y 0.0
+  foreach inst $registers {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $net
+    lassign [inst_xy $inst] register_x register_y
+    set x [expr {$x + $register_x / [llength $registers]}]
+    set y [expr {$y + $register_y / [llength $registers]}]
+  }
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  foreach changed [list $old [[$leaf findITerm A] getNet]] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  puts [format "flow: %d registers of %s moved to a leaf of their own, up to %.1f ps after the mean" [llength $registers] \
+    [$leaf getName] [tcl::mathfunc::max {*}[lmap inst $registers {expr {[dict get $arrivals $inst] - $mean}}]]]
+  incr count
+}
+puts [format "flow: mean clock arrival %.1f ps, %d late groups of port registers moved, of %d port registers" $mean $count [dict size $port_registers]]
+
 # Repair what misses, then route the touched nets again
 puts "flow: repairing the routed layout"
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+
+# Repair the slews that hold cells left
+# Hold repair may turn a buffer that drives a long wire into a delay cell, so the limits are repaired again, with a
+# margin for the open extractor's heavier reading.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -output_drc $::env(PNR_DIR)/6_eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-extract_parasitics -ext_model_file $rules
+reroute_violations $::env(PNR_DIR)/6_eco.drc.rpt
 check_placement
+save_stage 6_eco
+
+# Report the repaired layout
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/6_eco.timing.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 >> $::env(PNR_DIR)/6_eco.timing.rpt
-save_stage 6_eco

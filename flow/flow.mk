@@ -18,7 +18,7 @@ PNR_2_place = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 PNR_3_cts = $(PNR_DIR)/2_place.odb flow/cts.tcl
 PNR_4_groute = $(PNR_DIR)/3_cts.odb flow/groute.tcl
 PNR_5_route = $(PNR_DIR)/4_groute.odb flow/route.tcl
-PNR_6_eco = $(PNR_DIR)/5_route.odb flow/eco.tcl
+PNR_6_eco = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/eco.tcl
 PNR_6_final = $(PNR_DIR)/6_eco.odb flow/final.tcl
 
 .PHONY: floorplan place cts groute route eco final pnr FORCE
@@ -48,14 +48,21 @@ $(PNR_DIR)/2_place.md5: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_cts.md5: $(PNR_DIR)/2_place.odb
 $(PNR_DIR)/4_groute.md5: $(PNR_DIR)/3_cts.odb
 $(PNR_DIR)/5_route.md5: $(PNR_DIR)/4_groute.odb
-$(PNR_DIR)/6_eco.md5: $(PNR_DIR)/5_route.odb
+$(PNR_DIR)/6_eco.md5: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef
 $(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_eco.odb
+
+# Extract the routed layout with the open extractor for the routed repair
+OPENROAD ?= openroad
+$(PNR_DIR)/5_route.rcx.spef: $(PNR_DIR)/5_route.odb flow/extract.tcl
+	@echo "pnr: extracting 5_route"
+	cd $(PNR_DIR) && env $(PNR_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(PNR_THREADS) \
+	  -log 5_route.rcx.log $(abspath flow)/extract.tcl
 
 # Each stage writes its DEF beside its database
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
 	@test -f $@
 
-.PRECIOUS: $(PNR_DIR)/%.md5 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def
+.PRECIOUS: $(PNR_DIR)/%.md5 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def $(PNR_DIR)/5_route.rcx.spef
 
 FORCE:
 
@@ -67,7 +74,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb flow/gds_merge.py
 gds: $(PNR_DIR)/6_final.gds
 
 # Measuring scripts on a layout, the placed one by default
-OPENROAD ?= openroad
+# They take the layout as it stands and never rebuild it, and fail where it is missing.
 PNR_CHECK_DEF ?= $(PNR_DIR)/2_place.def
 PNR_CHECK_ROUTED ?= 0
 UTILIZATION_MAX ?= 70
@@ -77,17 +84,28 @@ MEASURE = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_CHECK_DEF)
   $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 .PHONY: gds pnr-utilization pnr-slvt pnr-skew pnr-floorplan-check pnr-checks pnr-image
-pnr-utilization: $(PNR_CHECK_DEF)
+pnr-utilization:
 	$(MEASURE) scripts/utilization.tcl
-pnr-slvt: $(PNR_CHECK_DEF)
+pnr-slvt:
 	$(MEASURE) scripts/slvt_share.tcl
-pnr-skew: $(PNR_CHECK_DEF)
+pnr-skew:
 	CORNER=slow $(MEASURE) scripts/clock_skew.tcl
 	CORNER=fast $(MEASURE) scripts/clock_skew.tcl
-pnr-floorplan-check: $(PNR_CHECK_DEF)
+pnr-floorplan-check:
 	$(MEASURE) scripts/floorplan_check.tcl
 pnr-checks: pnr-utilization pnr-slvt pnr-floorplan-check
 
 # Layout picture
-pnr-image: $(PNR_CHECK_DEF)
+pnr-image:
 	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE=$(abspath doc/images/layout.png) $(MEASURE) -gui scripts/layout_image.tcl
+
+# Flow check on the routed layout, for CI
+# Slack and router violations may miss only where signoff/pending lists them under flow_setup_slack,
+# flow_hold_slack or flow_router_violations.
+FLOW_CHECK_STAGE ?= 6_eco
+FLOW_CHECK_DRC ?= $(PNR_DIR)/$(FLOW_CHECK_STAGE).drc.rpt
+.PHONY: flow-check
+flow-check:
+	env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_DIR)/$(FLOW_CHECK_STAGE).def) FUNC_SDC=$(abspath $(PNR_FUNC_SDC)) \
+	  ROUTE_DRC=$(abspath $(FLOW_CHECK_DRC)) PENDING=$(abspath signoff/pending) \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/flow_check.tcl

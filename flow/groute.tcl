@@ -16,7 +16,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 puts "flow: repair_design and repair_timing on global routes"
 repair_design
-repair_timing -setup -hold
+repair_timing -setup -setup_margin 10
+
+# Repair only the ends that miss hold
+# The tree stage left a margin on every end, and the routed repair pads the narrow ends again, so hold is not
+# padded here a second time.
+repair_timing -hold -hold_margin -0.01
 detailed_placement
 global_route -end_incremental
 check_placement

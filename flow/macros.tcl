@@ -120,3 +120,20 @@ foreach x $pair_x {
 }
 lappend strap_centers [expr {$queue_x + $queue_width / 2}] [plan_x 482] [plan_x 498]
 set strap_centers [lsort -real $strap_centers]
+
+# Fill every gap wider than 12 um with evenly spaced pairs
+# The M2 rails carry the current between pairs, so the static drop grows with
+# the square of the gap; the 60 um gap between groups 3 and 4 read 3.3% alone.
+set strap_gap_max 12.0
+set filled_centers [list [lindex $strap_centers 0]]
+foreach center [lrange $strap_centers 1 end] {
+  set previous [lindex $filled_centers end]
+  set gap [expr {$center - $previous}]
+  set extra [expr {int(ceil($gap / $strap_gap_max)) - 1}]
+  for {set index 1} {$index <= $extra} {incr index} {
+    lappend filled_centers [expr {$previous + $gap * $index / ($extra + 1)}]
+  }
+  lappend filled_centers $center
+}
+puts "flow: [llength $filled_centers] M9 strap pairs, [expr {[llength $filled_centers] - [llength $strap_centers]}] of them filling gaps"
+set strap_centers $filled_centers

@@ -27,6 +27,15 @@ foreach bterm [$block getBTerms] {
 }
 puts "flow: $port_buffers port buffers"
 
+# Delay the core reset input
+# In scan shift the tester drives rst_n against the clock tree, and its release must meet removal at the reset
+# synchronizer and hold through the test bypass, which the functional constraints leave unchecked. Three delay
+# cells cover both at every corner and stay well inside the reset's functional bound of one period.
+foreach index {0 1 2} {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net rst_n -buffer_name reset_delay$index -net_name reset_delay_net$index
+}
+set_dont_touch [get_cells reset_delay*]
+
 # Place again, timing driven at both corners
 puts "flow: timing-driven global placement"
 global_placement -timing_driven -incremental -density $density

@@ -52,6 +52,12 @@ proc read_constraints {tree_built} {
   # Its own setup belongs to the scan shift mode's 5 ns period, so it is left out here.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+
+  # Free the test mode pin too, which every mode holds still, because repair leaves the nets of pins under case
+  # analysis unbuffered and its net crosses the west band.
+  unset_case_analysis [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
+
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
@@ -77,10 +83,88 @@ proc load_stage {name tree_built} {
 }
 
 # Save a stage
+# Cells added since the floorplan are joined to the supplies first.
 proc save_stage {name} {
   puts "flow: saving $name"
+  global_connect
   write_db $::env(PNR_DIR)/$name.odb
   write_def $::env(PNR_DIR)/$name.def
+}
+
+# Clear the violations that a detailed route left
+# The incremental route can keep a knot at a cell's pins that its own rounds do not open. The first round routes
+# the nets there anew, and each later one moves the cells at the markers east and west by turns, two sites further
+# each time, and routes every net of what moved.
+proc reroute_violations {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 0} {$round < 4} {incr round} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]
+    set cells {}
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && $inst ne ""} {
+        lappend cells $inst
+      }
+    }
+    if {[llength $names] == 0 && [llength $cells] == 0} {
+      return
+    }
+
+    # Move the cells at the markers and find what legalizing moved with them
+    if {$round > 0} {
+      set margin [expr {round(0.3 * $dbu)}]
+      foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set box [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+          [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+        foreach inst [$block getInsts] {
+          set cell [$inst getBBox]
+          if {[$cell xMin] < [lindex $box 2] && [$cell xMax] > [lindex $box 0] && [$cell yMin] < [lindex $box 3] && [$cell yMax] > [lindex $box 1]} {
+            lappend cells $inst
+          }
+        }
+      }
+      set before {}
+      foreach inst [$block getInsts] {
+        dict set before $inst [$inst getLocation]
+      }
+      set step [expr {($round % 2 ? 2 : -2) * $round}]
+      foreach inst [lsort -unique $cells] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step * [[[$inst getMaster] getSite] getWidth]}] $y
+      }
+      detailed_placement
+      set cells {}
+      foreach inst [$block getInsts] {
+        if {[dict get $before $inst] ne [$inst getLocation]} {
+          lappend cells $inst
+        }
+      }
+    }
+
+    # Take out the wires and route again
+    foreach inst [lsort -unique $cells] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && [$net getSigType] ni {POWER GROUND}} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    puts "flow: routing [llength $names] nets anew at [llength $cells] cells"
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  }
 }
 
 # Report timing at both corners

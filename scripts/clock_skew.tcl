@@ -14,13 +14,14 @@ foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Take extracted wires on a routed layout, estimates on a placed one
 if {$::env(ROUTED)} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_layout [file rootname $layout].$corner.spef {}
 } else {
   estimate_parasitics -placement
 }
@@ -113,16 +114,22 @@ foreach clock {clk hclk} {
   foreach edge {west east} {
     set names [port_registers [dict get $edges $edge]]
     set offsets {}
+    set worst 0.0
+    set worst_name ""
     foreach name $names {
       if {[dict exists $arrivals $name]} {
-        lappend offsets [expr {[dict get $arrivals $name] - $mean}]
+        set offset [expr {[dict get $arrivals $name] - $mean}]
+        lappend offsets $offset
+        if {abs($offset) >= $worst} {
+          set worst [expr {abs($offset)}]
+          set worst_name $name
+        }
       }
     }
     if {[llength $offsets] == 0} continue
-    set worst [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
     set edge_mean [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets] + $mean}]
-    puts [format "%s %s %s edge: %d port registers, mean %.1f ps, worst %.1f ps from the mean (window %.1f)" \
-      $clock $corner $edge [llength $offsets] $edge_mean $worst $window]
+    puts [format "%s %s %s edge: %d port registers, mean %.1f ps, worst %.1f ps from the mean at %s (window %.1f)" \
+      $clock $corner $edge [llength $offsets] $edge_mean $worst $worst_name $window]
     puts [format "FIGURE %s_%s_%s_port_spread_ps %.1f" $clock $corner $edge $worst]
     if {$worst > $window} {
       puts [format "FAIL: %s port registers at the %s edge stand %.1f ps from the mean" $clock $edge $worst]

@@ -244,10 +244,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL" || $wire eq ""} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      dict set layers [$layer getName] 1
+    }
+  }
   foreach layer {M8 M9} {
-    if {[llength [lsearch -all [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}] $layer]]} {
+    if {[dict exists $layers $layer]} {
       fail "net [$net getName] is routed on $layer"
-      break
     }
   }
 }

@@ -29,3 +29,21 @@ proc inst_area {inst} {
 proc is_fill {inst} {
   regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
 }
+
+# Extract the routed wires as sign-off does, with the kit's via resistances, and read them back for each corner
+# The extraction is read back from its SPEF file, because its own annotation times the design differently.
+proc extract_layout {spef corners} {
+  set tech [[ord::get_db] getTech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  if {[llength $corners] == 0} {
+    read_spef $spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
