@@ -1,9 +1,12 @@
 # Place and route hooks
 
 # Time as sign-off will
-# The port budgets are fixed times, not shares of the period, so they do not grow with a missed clock.
+# Sign-off times the layout by the Liberty tables alone, without crosstalk, so the repairs aim at that too. The port
+# budgets are fixed times, not shares of the period, so they do not grow with a missed clock.
+# Repairs keep the buffer at every port, which sign-off asks for, even where it does not pay.
 proc hook_constraints {} {
-  set_signoff_aim -ports 0
+  set_signoff_aim -placed
+  set_opt_config -keep_port_buffers 1
 }
 
 # Estimate wires from the extraction rules
