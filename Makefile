@@ -42,7 +42,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-function:
-	signoff run signoff/lpu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run signoff/lpu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 ci-synth: synth
 ci-final: final
