@@ -123,7 +123,10 @@ proc walk {members forward} {
   set queue {}
   foreach member $members {
     if {[string match *dbBTerm $member]} {
-      if {[$member getNet] ne "NULL"} {
+      # Walk forward only from inputs and back only from outputs, since an
+      # output port's net also feeds the logic that reads the port back.
+      set wanted [expr {$forward ? "INPUT" : "OUTPUT"}]
+      if {[$member getNet] ne "NULL" && [$member getIoType] eq $wanted} {
         lappend queue [$member getNet]
       }
       continue
