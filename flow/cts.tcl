@@ -70,10 +70,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each macro clock pin a leaf buffer of its own at the pin
-# The new leaf has the master of the nearest leaf of its clock and takes its input from one level further up, so the
-# macro's edge comes about one buffer ahead of the registers'. The macros' inputs need 50 ps of hold, which the
-# earlier edge covers for the most part, and their setup and read paths have the time to spare.
+# Give each macro clock pin a leaf buffer of its own, fed from one level above the nearest leaf of its clock
+# The macro's edge then comes about one buffer ahead of the registers'. The macros' inputs need 50 ps of hold,
+# which the earlier edge covers for the most part, and their setup and read paths have the time to spare. The new
+# leaf is a strong buffer beside the one that drives its feed, so that the long wire to the macro hangs on its own
+# output and does not slow the feed's edge at the other leaves.
+set macro_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 foreach entry $macro_clocks {
   lassign $entry inst pin port
@@ -90,20 +92,20 @@ foreach entry $macro_clocks {
       set best $buffer
     }
   }
-  set macro_box [$inst getBBox]
-  set side [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu ? -1.5 : 1.5}]
-  set leaf [odb::dbInst_create $block [$best getMaster] macro_clock_buffer$count]
+  set leaf [odb::dbInst_create $block $macro_clock_master macro_clock_buffer$count]
   set net [odb::dbNet_create $block macro_clock$count]
   $net setSigType CLOCK
   set input [[$best findITerm A] getNet]
+  set neighbour $best
   set driver [net_driver $input]
   if {[lindex $driver 0] eq "pin"} {
-    set input [[[[lindex $driver 1] getInst] findITerm A] getNet]
+    set neighbour [[lindex $driver 1] getInst]
+    set input [[$neighbour findITerm A] getNet]
   }
   [$leaf findITerm A] connect $input
   [$leaf findITerm Y] connect $net
   [$inst findITerm $pin] connect $net
-  $leaf setLocation [expr {round(($pin_x + $side) * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $leaf setLocation {*}[$neighbour getLocation]
   $leaf setPlacementStatus PLACED
   puts [format "flow: %s/%s beside %s, %.1f um away" [$inst getName] $pin [$best getName] $best_distance]
   incr count

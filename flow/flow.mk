@@ -105,7 +105,10 @@ pnr-image:
 FLOW_CHECK_STAGE ?= 6_eco
 FLOW_CHECK_DRC ?= $(PNR_DIR)/$(FLOW_CHECK_STAGE).drc.rpt
 .PHONY: flow-check
+FLOW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_DIR)/$(FLOW_CHECK_STAGE).def) \
+  FUNC_SDC=$(abspath $(PNR_FUNC_SDC)) ROUTE_DRC=$(abspath $(FLOW_CHECK_DRC)) PENDING=$(abspath signoff/pending) \
+  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit
 flow-check:
-	env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_DIR)/$(FLOW_CHECK_STAGE).def) FUNC_SDC=$(abspath $(PNR_FUNC_SDC)) \
-	  ROUTE_DRC=$(abspath $(FLOW_CHECK_DRC)) PENDING=$(abspath signoff/pending) \
-	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/flow_check.tcl
+	rm -f $(PNR_DIR)/$(FLOW_CHECK_STAGE).check.spef $(PNR_DIR)/$(FLOW_CHECK_STAGE).check.pending
+	CORNER=slow $(FLOW_CHECK) scripts/flow_check.tcl
+	CORNER=fast $(FLOW_CHECK) scripts/flow_check.tcl

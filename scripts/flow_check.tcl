@@ -27,18 +27,19 @@ proc fail_unless_pending {key message} {
   }
 }
 
-# Read both corners
-puts "check: reading the libraries"
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*] 0]
-    }
+# Read the corner of this session
+# Each corner is timed in a session of its own, as sign-off times it: with both loaded, the port budgets at the
+# slow corner read 13 ps better than sign-off's.
+set corner $::env(CORNER)
+set code [dict get {slow SS fast FF} $corner]
+puts "check: reading the $corner libraries"
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*] 0]
   }
-  foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
+}
+foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
 }
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
@@ -58,109 +59,119 @@ if {$sdc_warnings} {
   fail "the constraints gave $sdc_warnings warnings"
 }
 
-# Check for unconstrained endpoints and unclocked registers
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
-set setup_log [string trim [utl::teeStringEnd]]
-set setup_lines [llength [lsearch -all -inline -not [split $setup_log "\n"] {}]]
-puts "check_setup: $setup_lines lines"
-if {$setup_lines} {
-  fail "check_setup reports $setup_lines lines"
-}
+# Check the layout once, in the slow corner's session
+set spef [file rootname $layout].check.spef
+set hits_file [file rootname $layout].check.pending
+if {$corner eq "slow"} {
+  # Check for unconstrained endpoints and unclocked registers
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set setup_log [string trim [utl::teeStringEnd]]
+  set setup_lines [llength [lsearch -all -inline -not [split $setup_log "\n"] {}]]
+  puts "check_setup: $setup_lines lines"
+  if {$setup_lines} {
+    fail "check_setup reports $setup_lines lines"
+  }
 
-# Check the placement and the macros
-# The constraints set a variable of the same name, so the core is read again here.
-set core [$block getCoreArea]
-if {[catch {check_placement -verbose} message]} {
-  fail "check_placement: $message"
-}
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
+  # Check the placement and the macros
+  # The constraints set a variable of the same name, so the core is read again here.
+  set core [$block getCoreArea]
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
   }
-}
-foreach inst $macros {
-  set box [$inst getBBox]
-  lassign [$inst getLocation] x y
-  if {![string match *PLACED* [$inst getPlacementStatus]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    fail "macro [$inst getName] is [$inst getPlacementStatus]"
-  }
-  if {$grid > 0 && ($x % $grid || $y % $grid)} {
-    fail "macro [$inst getName] is off the manufacturing grid"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "macro [$inst getName] is outside the core"
-  }
-}
-for {set i 0} {$i < [llength $macros]} {incr i} {
-  set a [[lindex $macros $i] getBBox]
-  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
-    set b [[lindex $macros $j] getBBox]
-    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
-      fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
     }
   }
-}
-puts "placement: [llength $macros] macros checked"
-
-# Check that every supply pin is connected and that both grids hold together
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type in {POWER GROUND}} {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || $net eq "" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
-        incr open_supplies
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {![string match *PLACED* [$inst getPlacementStatus]] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro [$inst getName] is [$inst getPlacementStatus]"
+    }
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      fail "macro [$inst getName] is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro [$inst getName] is outside the core"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        fail "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
       }
     }
   }
-}
-puts "supplies: $open_supplies unconnected supply pins"
-if {$open_supplies} {
-  fail "$open_supplies supply pins are not on VDD or VSS"
-}
-foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
-    fail "check_power_grid on $net: $message"
-  }
-}
+  puts "placement: [llength $macros] macros checked"
 
-# Check that every signal net with two or more pins has wire
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    if {$unrouted < 10} {
-      puts "unrouted: [$net getName]"
+  # Check that every supply pin is connected and that both grids hold together
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND}} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+          incr open_supplies
+        }
+      }
     }
-    incr unrouted
   }
-}
-puts "routing: $unrouted unrouted nets"
-if {$unrouted} {
-  fail "$unrouted nets have no wire"
-}
+  puts "supplies: $open_supplies unconnected supply pins"
+  if {$open_supplies} {
+    fail "$open_supplies supply pins are not on VDD or VSS"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      fail "check_power_grid on $net: $message"
+    }
+  }
 
-# Count the router's violations from its last report
-set drc_report $::env(ROUTE_DRC)
-if {![file exists $drc_report]} {
-  fail "no router report at $drc_report"
+  # Check that every signal net with two or more pins has wire
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} {
+      if {$unrouted < 10} {
+        puts "unrouted: [$net getName]"
+      }
+      incr unrouted
+    }
+  }
+  puts "routing: $unrouted unrouted nets"
+  if {$unrouted} {
+    fail "$unrouted nets have no wire"
+  }
+
+  # Count the router's violations from its last report
+  set drc_report $::env(ROUTE_DRC)
+  if {![file exists $drc_report]} {
+    fail "no router report at $drc_report"
+  } else {
+    set violations [regexp -all -line {^\s*violation type} [read [open $drc_report]]]
+    puts "router: $violations violations in $drc_report"
+    if {$violations} {
+      fail_unless_pending flow_router_violations "the router left $violations violations"
+    }
+  }
+
+  # Extract the routed layout
+  puts "check: extracting parasitics"
+  extract_layout $spef {}
+} elseif {[file exists $spef]} {
+  puts "check: reading $spef"
+  read_spef $spef
 } else {
-  set violations [regexp -all -line {^\s*violation type} [read [open $drc_report]]]
-  puts "router: $violations violations in $drc_report"
-  if {$violations} {
-    fail_unless_pending flow_router_violations "the router left $violations violations"
-  }
+  fail "no parasitics at $spef from the slow corner's session"
 }
-
-# Extract the routed layout
-puts "check: extracting parasitics"
-extract_layout [file rootname $layout].check.spef {slow fast}
 
 # Check that every driver with loads has parasitics
 utl::teeStringBegin
@@ -188,31 +199,43 @@ if {$unannotated} {
   fail "$unannotated drivers with loads have no parasitics"
 }
 
-# Check the worst slack at both corners
-foreach corner {slow fast} {
-  set setup [sta::worst_slack -max -corner $corner]
-  set hold [sta::worst_slack -min -corner $corner]
-  puts [format "FIGURE flow_setup_slack_%s_ps %.1f" $corner $setup]
-  puts [format "FIGURE flow_hold_slack_%s_ps %.1f" $corner $hold]
-  if {$setup < 0} {
-    report_checks -path_delay max -corner $corner -digits 1
-    fail_unless_pending flow_setup_slack [format "setup slack %.1f ps at the %s corner" $setup $corner]
-  }
-  if {$hold < 0} {
-    report_checks -path_delay min -corner $corner -digits 1
-    fail_unless_pending flow_hold_slack [format "hold slack %.1f ps at the %s corner" $hold $corner]
-  }
+# Check the worst slack of this corner
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "FIGURE flow_setup_slack_%s_ps %.1f" $corner $setup]
+puts [format "FIGURE flow_hold_slack_%s_ps %.1f" $corner $hold]
+if {$setup < 0} {
+  report_checks -path_delay max -digits 1
+  fail_unless_pending flow_setup_slack [format "setup slack %.1f ps at the %s corner" $setup $corner]
+}
+if {$hold < 0} {
+  report_checks -path_delay min -digits 1
+  fail_unless_pending flow_hold_slack [format "hold slack %.1f ps at the %s corner" $hold $corner]
 }
 
 # Keep the pending list current
-foreach key {flow_setup_slack flow_hold_slack flow_router_violations} {
-  if {[dict exists $pending $key] && ![dict exists $pending_hits $key]} {
-    fail "$key is pending, but nothing misses under it"
+# The slow session hands the keys that it used to the fast one, which checks that every listed key was used.
+if {$corner eq "slow"} {
+  set file [open $hits_file w]
+  puts $file [dict keys $pending_hits]
+  close $file
+} else {
+  if {[file exists $hits_file]} {
+    set file [open $hits_file]
+    foreach key [read $file] {
+      dict set pending_hits $key 1
+    }
+    close $file
+  }
+  foreach key {flow_setup_slack flow_hold_slack flow_router_violations} {
+    if {[dict exists $pending $key] && ![dict exists $pending_hits $key]} {
+      fail "$key is pending, but nothing misses under it"
+    }
   }
 }
 
 if {$failures} {
-  puts "FAIL: $failures flow checks failed"
+  puts "FAIL: $failures flow checks failed at the $corner corner"
   exit 1
 }
-puts "PASS: the flow checks passed"
+puts "PASS: the flow checks passed at the $corner corner"
