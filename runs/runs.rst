@@ -59,3 +59,63 @@ Area is the placed standard-cell utilization of the core, macros included.
      - 0
      - 67.9%
      - Macro clock pins and the first routed layout
+   * - P4
+     - 97,738 cells, LANES 2, frozen RTL
+     - GDS
+     - +10.07
+     - 0
+     - +7.39
+     - 0
+     - 0
+     - 67%
+     - First whole sign-off run
+   * - S2
+     - layout of P4
+     - whole sign-off
+     - +13.4 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - n/a
+     - 2,786 markers (M7.W.2)
+     - 525.6 x 106.9 um die
+     - First whole sign-off run
+   * - P5
+     - as P4, strap gaps filled, 0.544 um straps
+     - GDS
+     - -17.5
+     - -30
+     - +6.0
+     - 0
+     - 0
+     - 67%
+     - The final layout
+   * - F1
+     - layout of S2, strap gaps filled (0.8 um)
+     - sign-off power and ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 2.23% / 2.12%
+     - The final layout
+   * - F2
+     - commit fc70f91, edge straps added
+     - GDS and sign-off without the function group
+     - +18.7 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 9,670 markers (M5.W.3)
+     - 67.4%
+     - The final layout
+   * - F3
+     - 0.6 um straps, two pairs over the table
+     - GDS
+     - -30.6 (flow)
+     - -34.8
+     - +5.7
+     - 0
+     - 0 (router)
+     - 67%
+     - The final layout

@@ -10,7 +10,50 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-STATUS_TABLE
+## Status
+
+The design is **not signed off**. The RTL is frozen at commit `e87e78b`,
+and the figures below come from the layout that the committed flow made at
+commit `fc70f91` from that RTL (two lanes), checked by the sign-off command
+(run F2 in [runs/runs.rst](runs/runs.rst)), with the bench figures from the
+whole sign-off run S2. Timing through the SRAM macros rests on their
+typical-only views, derated by 10%, and is an estimate, as are power and
+static drop.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +18.7 ps, hold +4.8 ps, both modes and corners | F2 |
+| Fabric clock | 1250 ps | met (in the same slack check) | F2 |
+| Port budgets | per interface | met; port registers within 30.4 ps of the mean at SS by the project's script (35.5 allowed) | F2 |
+| Attribute read latency | at most 6 cycles | 6 | S2 bench |
+| Feedthrough latency | at most 4, equal for every bit | 3 | S2 bench |
+| Primitives a clock | at least 0.97 | 0.9921 | S2 bench |
+| Fragments a lane a clock | at least 0.97 | 1.0000 | S2 bench |
+| Full-slot primitives a clock | at least 0.121 | 0.1249 | S2 bench |
+| Size | about 85,000 cells, LANES 2 to 5 | 97,704 synthesized cells at LANES = 2 | S2 |
+| Outline | 5:1, 56% starting utilization | die 525.636 x 106.920 um, core 53,487 um2 | F2 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | met | F2 |
+| Static drop | 2% a rail | VDD 2.04% (open), VSS 1.64% | F2 |
+| SLVT share | at most 35% of cells | 10.7% | F2 |
+| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC has 9,670 markers of M5.W.3 (open) | F2 |
+| Bus plan | every segment positive | every segment positive | F2 |
+
+What is open stands in [signoff/pending](signoff/pending) with its figure.
+What is closed: the function checks (bench, coverage, mutants, and gate-level
+simulation and the rtl check on run S2), equivalence with the RTL, structure,
+crossings, setup and hold slack in both modes at both corners, electrical
+limits, placement, the grid, routing and LVS, and the project's own scan
+shift, four-state, flow, floorplan and bus plan checks.
+
+The flow at the head of the repository differs from commit `fc70f91` in the
+power grid only: 0.6 um M9 straps for rule M5.W.3 and two strap pairs over
+the line-state table for the static drop (run F3). Its sign-off checks had
+not finished when these figures were taken, so the grid items stay open.
+
+RTL freeze is declared at commit `e87e78b`. At the starting utilization of
+56%, the frozen netlist gives a die of 525.636 by 106.920 um with a core of
+521.316 by 102.600 um (5.08:1) at 2.160 um from the die edge, on the
+placement grid.
 
 ## Documents
 
@@ -50,8 +93,8 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench and
-mutants), synthesis, the flow at full size to the final layout, the flow
+It runs the sign-off command's function checks (lock, design, bench,
+coverage and mutants), synthesis, the flow at full size to the final layout, the flow
 check, the floorplan and scan check, the early sign-off on the placed design,
 the scan shift and four-state runs, and equivalence of the final netlist with
 the RTL, and ends with a pass and fail count.
