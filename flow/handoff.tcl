@@ -7,18 +7,7 @@ fconfigure stdout -buffering line
 puts "handoff: layout views of [file tail $layout]"
 
 # Read the layout, a database or a DEF
-if {[file extension $layout] eq ".odb"} {
-  read_db $layout
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
-    read_lef $platform/lef/$macro.lef
-  }
-  read_def $layout
-}
+source [file join [file dirname [info script]] handoff_read.tcl]
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]

@@ -89,7 +89,7 @@ var
   owner: array [slot_t] of owner_t;
   newest: array [slot_t] of array [beat_t] of value_t;
 
--- Queue helpers
+-- Queue functions
 
 procedure pop_path();
 begin
