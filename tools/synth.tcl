@@ -5,7 +5,7 @@ set libraries [lrange $argv 7 end]
 file mkdir $out_dir
 set_thread_count $threads
 
-# Read the slow corner, LVT first so that its units lead, and the macros last
+# Read the slow corner, LVT first so that its units are the ones used, and the macros last
 foreach library $libraries {
   read_liberty $library
 }
