@@ -19,9 +19,7 @@ add_pdn_ring -grid core -layers {M8 M9} -widths {0.48 0.48} -spacings {0.2 0.2} 
 # Lay M9 strap pairs at the centres from the macro placement
 # Keep each strap at most 0.64 um wide: the via stacks down to the rails take
 # the strap's width on M7, whose shapes may be no wider than that (M7.W.2).
-# At 0.6 um the stacks hold six cuts, whose 0.594 um pads on M5 are no even
-# multiple of its minimum width (M5.W.3), as five cuts' 0.48 um pads were.
-set strap_width 0.6
+set strap_width 0.544
 set strap_spacing 1.4
 foreach center $strap_centers {
   set offset [expr {$center - $core_lx - $strap_width - $strap_spacing / 2}]
