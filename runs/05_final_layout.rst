@@ -26,7 +26,7 @@ within the limit and left VDD 0.04 points over, at the line-state table:
 
    fail drop/VDD: 2.0446 % (at most 2), 14.3 mV at u_line_state.u_table.u_macro (43.006, 16.08)
 
-Run F3 gives the table two pairs in place of one.
+Run F3 gave the table two pairs in place of one, but was taken back (below).
 
 DRC
 ---
@@ -38,8 +38,9 @@ cuts whose 0.48 um pads on M5 are an even multiple of its minimum width:
 
    fail rule/M5.W.3: 9670 of 'M5 horizontal width may not be an even integer multiple of its minimum width'
 
-At 0.6 um (run F3) the stacks hold six cuts with 0.594 um pads, which is no
-multiple of the minimum width, and M7's pads stay under 0.64 um.
+Run F3 widened the straps to 0.6 um for six cuts (0.594 um pads), but the
+via rule's enclosure on M4 still allowed only five, so the markers stayed.
+Six cuts need 0.64 um straps, whose 0.616 um pads on M7 keep within M7.W.2.
 
 Figures
 -------
@@ -48,10 +49,10 @@ Figures
 Figure               S2           F2           F3
 ==================== ============ ============ ============
 M9 strap pairs       30, 0.8 um   63, 0.544 um 64, 0.6 um
-Setup, func SS (ps)  +13.4        +18.7        see below
-Hold, func FF (ps)   +6.5         +4.8         see below
-Drop VDD / VSS (%)   3.25 / 2.77  2.04 / 1.64  see below
-DRC markers judged   2,786 M7.W.2 9,670 M5.W.3 see below
+Setup, func SS (ps)  +13.4        +18.7        -31.8 (flow)
+Hold, func FF (ps)   +6.5         +4.8         +5.7 (flow)
+Drop VDD / VSS (%)   3.25 / 2.77  2.04 / 1.64  not finished
+DRC markers judged   2,786 M7.W.2 9,670 M5.W.3 M5.W.3 remains
 Utilization          67%          67.4%        67%
 SLVT share           n/a          10.7%        n/a
 ==================== ============ ============ ============
@@ -63,5 +64,15 @@ minutes. Run F3's flow timing read -30.6 ps of setup at the slow corner
 before sign-off (its own extraction), since the wider straps' via stacks take
 routing room.
 
-Not checked on F2 or F3: the function group (unchanged since S2), the rtl
-check, and the record.
+Run F3 kept five cuts under the 0.6 um straps (its DRC still showed M5.W.3
+in the windows done when it was stopped), and its flow check read -31.8 ps
+of setup, so the change was taken back. Run F4 is the flow at the head: F2's
+grid with a strong clock leaf for each macro. Sign-off passed its slack
+(+7.5 ps setup, +5.0 ps hold, both modes and corners) and electrical
+checks, and the flow check passed at both corners (+7.5 and +160.3 ps setup,
++18.5 and +0.9 ps hold). The project's skew script reads the port registers
+within 7.1 ps (west) and 25.0 ps (east) of the mean at the slow corner.
+
+Not checked on F2, F3 or F4: the function group (unchanged since S2), the rtl
+check, and the record; on F4 also DRC, LVS and the static drop, whose grid is
+F2's.

@@ -119,3 +119,13 @@ Area is the placed standard-cell utilization of the core, macros included.
      - 0 (router)
      - 67%
      - The final layout
+   * - F4
+     - head flow (F2 with strong macro clock leaves)
+     - GDS, sign-off slack and electrical, flow check
+     - +7.5 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0 (router)
+     - 67.4%
+     - The final layout

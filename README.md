@@ -12,19 +12,20 @@ in this repository.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `e87e78b`,
-and the figures below come from the layout that the committed flow made at
-commit `fc70f91` from that RTL (two lanes), checked by the sign-off command
-(run F2 in [runs/runs.rst](runs/runs.rst)), with the bench figures from the
-whole sign-off run S2. Timing through the SRAM macros rests on their
-typical-only views, derated by 10%, and is an estimate, as are power and
-static drop.
+The design is **not signed off**. The RTL is frozen at commit `e87e78b`.
+The layout figures come from run F4, which the flow at the head of this
+repository makes from that RTL (two lanes), and from run F2, which differs
+from it only in the macros' clock leaves and has the same power grid; the
+bench figures come from the whole sign-off run S2 (see
+[runs/runs.rst](runs/runs.rst)). Timing through the SRAM macros rests on
+their typical-only views, derated by 10%, and is an estimate, as are power
+and static drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +18.7 ps, hold +4.8 ps, both modes and corners | F2 |
-| Fabric clock | 1250 ps | met (in the same slack check) | F2 |
-| Port budgets | per interface | met; port registers within 30.4 ps of the mean at SS by the project's script (35.5 allowed) | F2 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +7.5 ps, hold +5.0 ps, both modes and corners | F4 |
+| Fabric clock | 1250 ps | met (in the same slack check) | F4 |
+| Port budgets | per interface | met; port registers within 25.0 ps of the mean at SS by the project's script (35.5 allowed) | F4 |
 | Attribute read latency | at most 6 cycles | 6 | S2 bench |
 | Feedthrough latency | at most 4, equal for every bit | 3 | S2 bench |
 | Primitives a clock | at least 0.97 | 0.9921 | S2 bench |
@@ -45,10 +46,9 @@ crossings, setup and hold slack in both modes at both corners, electrical
 limits, placement, the grid, routing and LVS, and the project's own scan
 shift, four-state, flow, floorplan and bus plan checks.
 
-The flow at the head of the repository differs from commit `fc70f91` in the
-power grid only: 0.6 um M9 straps for rule M5.W.3 and two strap pairs over
-the line-state table for the static drop (run F3). Its sign-off checks had
-not finished when these figures were taken, so the grid items stay open.
+Run F3 tried 0.6 um straps and two strap pairs over the line-state table.
+The via stacks kept five cuts, so rule M5.W.3 stayed, and the flow's setup
+slack fell to -31.8 ps, so the change was taken back.
 
 RTL freeze is declared at commit `e87e78b`. At the starting utilization of
 56%, the frozen netlist gives a die of 525.636 by 106.920 um with a core of
