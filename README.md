@@ -10,6 +10,8 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
+*The routed layout of run F2 (west on the left): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west.*
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit `e87e78b`.
