@@ -30,26 +30,26 @@ proc sum_area {} {
 sum_area
 puts [format "flow: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization
-# The row count is kept at 4 modulo 8 so that the mirrored north macros put their M4 pins on track.
-set utilization 0.56
-set aspect 5.0
+# Size the die to the outline of the plan
+# The die is 5:1 with the long side east-west: 9,825 sites by 393 rows, 530.55 x 106.11 um.
+# The core keeps a 2.16 um margin on every side for the supply ring and the pins' buffers,
+# 9,745 sites by 377 rows. The macros' pins are put on the M4 tracks after placement (macros.tcl).
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_target / $aspect) / $row_height)}]
-set rows [expr {$rows - (($rows - 4) % 8 + 8) % 8}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_target / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+set die_rows 393
+set die_sites 9825
 set margin_x 2.16
 set margin_y 2.16
+set rows [expr {$die_rows - 2 * round($margin_y / $row_height)}]
+set sites [expr {$die_sites - 2 * round($margin_x / $site_width)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$sites * $site_width}]
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $margin_x}]
-set die_uy [expr {$core_uy + $margin_y}]
+set die_ux [expr {$die_sites * $site_width}]
+set die_uy [expr {$die_rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
