@@ -221,10 +221,29 @@ Outline
 ~~~~~~~
 
 The macros take 13,347 um2 (32 x 16.72 x 21.6 um, 33.25 x 46.8 um and
-8.36 x 28 um). Trial synthesis at ``LANES = 2`` gives 16,007 um2 of cells
-before the hold buffers on the macro inputs. At the starting utilization of
-56% the core is (13,347 + 16,007) / 0.56 = 52,418 um2, which at 5:1 gives
-about 512 by 102 um. RTL freeze fixes the outline on the placement grid.
+8.36 x 28 um). Synthesis of the frozen RTL at ``LANES = 2`` gives 16,604 um2
+of cells before scan and the hold buffers on the macro inputs, 29,951 um2 in
+all. The raster stage cuts its slot to the die, so the die, not the core, is
+5:1 with the long side east-west.
+
+The die is placed on the cell grid (0.054 um sites, 0.27 um rows). The core
+keeps a margin of 2.16 um (40 sites, 8 rows) on every side, which holds the
+supply ring and leaves the pins' buffers clear of the edge. At 56% starting
+utilization the core needs 29,951 / 0.56 = 53,484 um2. A die of 393 rows and
+9,825 sites is exactly 5:1 and gives the core 377 rows of 9,745 sites:
+
+============ ==================== ============ ===========
+Outline      Size (um)            Area (um2)   Ratio
+============ ==================== ============ ===========
+Die          530.550 x 106.110    56,297       5.000
+Core         526.230 x 101.790    53,565       5.170
+============ ==================== ============ ===========
+
+The core then starts at (13,347 + 16,604) / 53,565 = 55.9%. At exactly 5:1,
+die heights of 392 to 394 rows keep the die between 55,900 and 56,600 um2,
+and 393 is the middle of them. The macros' signal pins are moved onto the M4 tracks
+after the macros are placed, since the core's height is no multiple of the
+2.16 um period that the rows and the M4 tracks share.
 
 Regions
 ~~~~~~~
@@ -285,9 +304,33 @@ slack of each segment.
 Power grid
 ~~~~~~~~~~
 
-The cell rails are on M1 and M2. Horizontal straps on M8 and vertical straps
-on M9 carry the supply, with stacked vias down to the rails and to the macros'
-M4 supply stripes. The supply pins are the M9 straps. Signals use M1 to M7.
+The cell rails are on M1 and M2. Vertical strap pairs on M9 carry the supply,
+with stacked vias down to the rails and to the macros' M4 supply stripes, and
+an M8 and M9 ring joins the pairs in the core margin. M8 runs along the rails,
+so a strap over the rows would cut the other net's stacks to every rail below
+it. The supply pins are the M9 straps. Signals use M1 to M7.
+
+Every strap is 0.544 um wide, the widest whose stacks stay within M7.W.2, and
+each level of a stack has five cuts at a 0.108 um pitch. The pitch sets each
+pad's width across the strap, and no pad may be an integer multiple of its
+layer's minimum width (M5.W.3 flags even ones):
+
+===== ========== ============ =============
+Layer Min width  Pad (um)     Multiple
+===== ========== ============ =============
+M3    0.018      0.460        25.6
+M5    0.024      0.478        19.9
+M7    0.032      0.464        14.5
+M9    0.040      0.544        13.6
+===== ========== ============ =============
+
+At the kit's usual 0.114 um pitch the M5 pad is 0.480 um, twenty times the
+minimum. The kit's M6_M5 via rule allows a single V5 cut, for signal routing,
+so the grid leaves that rule out and the V5 level gets five cuts like the
+others. A pair stands over every macro, every pin channel and the bands, and
+every gap wider than 12 um gets more. The 64x64 gets two pairs, at a quarter
+and three quarters of its width, because its M4 stripes are fed from their
+crossings with the VDD strap alone.
 The static drop must stay within 2% of the supply on each rail, with 1.2 mW for
 each 128x64, 2.5 mW for the 64x256 and 1.0 mW for the 64x64, which together
 are 41.9 mW of the macros alone.

@@ -113,7 +113,10 @@ put_macro $table_macro $table_x $core_ly R0 up
 # List the centres of the M9 strap pairs
 # Every macro gets a pair across its M4 stripes, every pin channel one for its rows, and the bands three each,
 # the outer ones 4 um from the edges, where the port buffers and registers draw their current.
-set strap_centers [list [plan_x 4] [plan_x 12] [plan_x 26] [expr {$table_x + $table_width / 2}]]
+# The line-state table gets two pairs, at a quarter and three quarters of its width: one pair left its far
+# stripe ends 5 um from a feed, and it read the worst drop of the die (2.04%).
+set strap_centers [list [plan_x 4] [plan_x 12] [plan_x 26] \
+  [expr {$table_x + $table_width / 4}] [expr {$table_x + $table_width * 3 / 4}]]
 foreach x $pair_x {
   lappend strap_centers [expr {$x + $ram_width / 2}]
   lappend strap_centers [expr {$x + $ram_width + $pin_channel / 2}]
