@@ -104,6 +104,21 @@ if {[llength $middle_registers]} {
   fence_station middle $middle_registers $middle_lx $middle_ly $middle_ux [expr {$middle_ly + $depth}]
 }
 
+# Put the near read stations at the middle of their four groups
+# Unfenced, the 256 registers of a near station spread over the whole channel, and each group's read select,
+# which gates all 256 bits, became a chain of 30 to 45 buffers through them (-76 ps from group 6).
+set near_width 30.0
+foreach {name first} {near_west 0 near_east 4} {
+  set registers [station_registers "^u_attr_buffer\[.\]rdata_${name}_"]
+  if {![llength $registers]} continue
+  set centre [expr {([lindex $pair_x $first] + [lindex $pair_x [expr {$first + 3}]]) / 2 + $ram_width + $pin_channel / 2}]
+  set depth [expr {[registers_area $registers] / $station_density / $near_width}]
+  set depth [expr {max(4, ceil($depth / $row_height)) * $row_height}]
+  set near_ly [expr {$core_ly + round((($core_ly + $core_uy - $depth) / 2 - $core_ly) / $row_height) * $row_height}]
+  set near_lx [expr {$core_lx + round(($centre - $near_width / 2 - $core_lx) / $site_width) * $site_width}]
+  fence_station $name $registers $near_lx $near_ly [expr {$near_lx + $near_width}] [expr {$near_ly + $depth}]
+}
+
 # Put the east station of the feedthrough beside its output pins
 set east_registers [station_registers {^u_feedthrough[.]east_}]
 if {[llength $east_registers]} {
