@@ -20,22 +20,32 @@ proc latency {iterm} {
   expr {[sta::time_sta_ui [$path arrival]]}
 }
 
-# Find the registers that a port net reaches, or that reach it, through logic
-proc trace_registers {net forward depth found} {
-  if {$depth == 0} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {$forward != [$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      dict set found $inst 1
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} continue
-    foreach next [$inst getITerms] {
-      if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
-        set found [trace_registers [$next getNet] $forward [expr {$depth - 1}] $found]
+# Find the registers on a port's timing paths, however many cells lie between
+# A reset-tree register whose mask gates an output valid is one. The search stops at registers, clock gates and
+# macros.
+proc trace_registers {start_net forward found} {
+  set pending [list $start_net]
+  set seen [dict create [$start_net getName] 1]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {$forward != [$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match ICG* [$master getName]]} continue
+      if {[regexp {^(SDF|DFF)} [$master getName]]} {
+        dict set found $inst 1
+        continue
+      }
+      if {[$master isBlock]} continue
+      foreach next [$inst getITerms] {
+        if {!($forward ? [$next isOutputSignal] : [$next isInputSignal])} continue
+        set next_net [$next getNet]
+        if {$next_net eq "NULL" || [dict exists $seen [$next_net getName]]} continue
+        if {[$next_net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set seen [$next_net getName] 1
+        lappend pending $next_net
       }
     }
   }
@@ -59,8 +69,8 @@ foreach inst [$block getInsts] {
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set port_registers {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk hclk rst_n hresetn scan_en test_mode}} continue
-  set port_registers [trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 6 $port_registers]
+  if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk hclk scan_en test_mode}} continue
+  set port_registers [trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] $port_registers]
 }
 set late {}
 set count 0

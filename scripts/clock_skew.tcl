@@ -39,25 +39,34 @@ proc latency {pin} {
   expr {[sta::time_sta_ui [$path arrival]]}
 }
 
-# Find the registers that a port reaches, or that reach it, through logic
+# Find the registers on each port's timing paths, however many cells lie between
+# A register counts if a path from an input port ends at it or a path to an output port starts at it, so a
+# reset-tree register whose mask gates an output valid is one. The search stops at registers and macros.
 proc is_register {inst} {
   regexp {^(SDF|DFF)} [[$inst getMaster] getName]
 }
-proc trace_registers {net forward depth found} {
-  if {$depth == 0} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {$forward != [$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      dict set found [$inst getName] 1
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} continue
-    foreach next [$inst getITerms] {
-      if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
-        set found [trace_registers [$next getNet] $forward [expr {$depth - 1}] $found]
+proc trace_registers {start_net forward found} {
+  set pending [list $start_net]
+  set seen [dict create [$start_net getName] 1]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {$forward != [$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match ICG* [[$inst getMaster] getName]]} continue
+      if {[is_register $inst]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} continue
+      foreach next [$inst getITerms] {
+        if {!($forward ? [$next isOutputSignal] : [$next isInputSignal])} continue
+        set next_net [$next getNet]
+        if {$next_net eq "NULL" || [dict exists $seen [$next_net getName]]} continue
+        if {[$next_net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set seen [$next_net getName] 1
+        lappend pending $next_net
       }
     }
   }
@@ -66,14 +75,14 @@ proc trace_registers {net forward depth found} {
 proc port_registers {bterms} {
   set found {}
   foreach bterm $bterms {
-    set found [trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 6 $found]
+    set found [trace_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] $found]
   }
   dict keys $found
 }
 
 # Sort the ports by edge
 set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set skip {clk hclk rst_n hresetn scan_en test_mode}
+set skip {clk hclk scan_en test_mode}
 set edges {west {} east {}}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]

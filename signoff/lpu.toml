@@ -1,6 +1,9 @@
 include = "signoff/lpu.limits.toml"
 design = "design.json"
 
+# The clocks check traces every port path of a 98,000-cell layout, which takes longer than its default time-out
+patience = 3
+
 # The layout's folder, which a trial run can point elsewhere with -D layout=...
 [vars]
 layout = "build/pnr"
