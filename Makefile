@@ -24,6 +24,7 @@ model:
 # project's own layout checks and equivalence of the final netlist
 CI_DIR = $(BUILD)/ci
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 CI_STEPS = function synth final flow-check floorplan-check early scan-shift xcheck equivalence
 
 .PHONY: ci ci-function ci-early ci-floorplan-check
@@ -68,7 +69,7 @@ signoff: gds
 signoff-run:
 	@passed=0; failed=0; \
 	echo "signoff: the sign-off command, whole"; \
-	if signoff run signoff/lpu.toml -j $(SIGNOFF_JOBS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	if signoff run signoff/lpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  case $$step in \
