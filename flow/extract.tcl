@@ -10,8 +10,9 @@ foreach vt {R L SL} {
 foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
-puts "flow: reading $::env(PNR_DIR)/5_route.def"
-read_def $::env(PNR_DIR)/5_route.def
+set stage $::env(EXTRACT_STAGE)
+puts "flow: reading $::env(PNR_DIR)/$stage.def"
+read_def $::env(PNR_DIR)/$stage.def
 
 # Give the cuts the platform's via resistances, which the technology LEF lacks
 set tech [[ord::get_db] getTech]
@@ -23,4 +24,4 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 puts "flow: extracting the routed layout"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/5_route.rcx.spef
+write_spef $::env(PNR_DIR)/$stage.rcx.spef

@@ -19,15 +19,17 @@ PNR_3_cts = $(PNR_DIR)/2_place.odb flow/cts.tcl
 PNR_4_groute = $(PNR_DIR)/3_cts.odb flow/groute.tcl
 PNR_5_route = $(PNR_DIR)/4_groute.odb flow/route.tcl
 PNR_6_eco = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/eco.tcl
-PNR_6_final = $(PNR_DIR)/6_eco.odb flow/final.tcl
+PNR_6_touchup = $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.rcx.spef flow/touchup.tcl
+PNR_6_final = $(PNR_DIR)/6_touchup.odb flow/final.tcl
 
-.PHONY: floorplan place cts groute route eco final pnr FORCE
+.PHONY: floorplan place cts groute route eco touchup final pnr FORCE
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 groute: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_route.odb
 eco: $(PNR_DIR)/6_eco.odb
+touchup: $(PNR_DIR)/6_touchup.odb
 final: $(PNR_DIR)/6_final.odb
 pnr: $(PNR_DIR)/6_final.gds
 
@@ -49,20 +51,21 @@ $(PNR_DIR)/3_cts.md5: $(PNR_DIR)/2_place.odb
 $(PNR_DIR)/4_groute.md5: $(PNR_DIR)/3_cts.odb
 $(PNR_DIR)/5_route.md5: $(PNR_DIR)/4_groute.odb
 $(PNR_DIR)/6_eco.md5: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef
-$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_eco.odb
+$(PNR_DIR)/6_touchup.md5: $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.rcx.spef
+$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_touchup.odb
 
-# Extract the routed layout with the open extractor for the routed repair
+# Extract a routed stage with the open extractor for the repair after it
 OPENROAD ?= openroad
-$(PNR_DIR)/5_route.rcx.spef: $(PNR_DIR)/5_route.odb flow/extract.tcl
-	@echo "pnr: extracting 5_route"
-	cd $(PNR_DIR) && env $(PNR_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(PNR_THREADS) \
-	  -log 5_route.rcx.log $(abspath flow)/extract.tcl
+$(PNR_DIR)/%.rcx.spef: $(PNR_DIR)/%.odb flow/extract.tcl
+	@echo "pnr: extracting $*"
+	cd $(PNR_DIR) && env $(PNR_ENV) EXTRACT_STAGE=$* $(OPENROAD) -no_init -no_splash -exit -threads $(PNR_THREADS) \
+	  -log $*.rcx.log $(abspath flow)/extract.tcl
 
 # Each stage writes its DEF beside its database
 $(PNR_DIR)/%.def: $(PNR_DIR)/%.odb
 	@test -f $@
 
-.PRECIOUS: $(PNR_DIR)/%.md5 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def $(PNR_DIR)/5_route.rcx.spef
+.PRECIOUS: $(PNR_DIR)/%.md5 $(PNR_DIR)/%.odb $(PNR_DIR)/%.def $(PNR_DIR)/%.rcx.spef
 
 FORCE:
 
@@ -102,7 +105,7 @@ pnr-image:
 # Flow check on the routed layout, for CI
 # Slack and router violations may miss only where signoff/pending lists them under flow_setup_slack,
 # flow_hold_slack or flow_router_violations.
-FLOW_CHECK_STAGE ?= 6_eco
+FLOW_CHECK_STAGE ?= 6_touchup
 FLOW_CHECK_DRC ?= $(PNR_DIR)/$(FLOW_CHECK_STAGE).drc.rpt
 .PHONY: flow-check
 FLOW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_DIR)/$(FLOW_CHECK_STAGE).def) \
