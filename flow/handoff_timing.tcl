@@ -12,7 +12,8 @@ proc progress {message} {
 }
 
 # Read this corner alone
-# With both corners loaded the fast model would take the slow clock-to-output delays.
+# With both corners loaded the fast model would take the slow clock-to-output delays and hide hold misses at the
+# top, so each corner has a session of its own.
 define_corners $corner
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -43,18 +44,13 @@ read_spef -corner $corner $out/lpu_$corner.spef
 progress "wrote lpu_$corner.spef"
 
 # Read the functional constraints without the port driving cell
-# The model would otherwise count the clock port's driver into every arc.
+# The model would otherwise count the clock port's driver into every arc. The constraints of each mode are written
+# in sessions of their own (handoff_sdc.tcl).
 set ::clock_tree_built 1
 read_sdc $out/constraints/$::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-
-# Write the constraints once, from the slow corner
-if {$corner eq "slow"} {
-  write_sdc $out/lpu.sdc
-  progress "wrote lpu.sdc"
-}
 
 # Report the clock insertion delays
 # Each sink counts with the middle of its early and late arrival, and the macros stand apart from the registers.
@@ -86,6 +82,8 @@ close $file
 progress "wrote clocks_$corner.txt"
 
 # Free the test pins, so that the model holds their arcs for the scan shift mode too
+# The model's setup and hold checks carry the block's derates. Its arcs from the clock pins to the outputs are
+# nominal, so that the top's derates scale them like any cell's; the read-back check times the model so.
 unset_case_analysis [get_ports {scan_en test_mode}]
 write_timing_model -library_name lpu_$corner -corner $corner $out/lpu_$corner.lib
 progress "wrote lpu_$corner.lib"
