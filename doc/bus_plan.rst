@@ -135,8 +135,8 @@ The repeaters of a segment are the buffers and inverters (``BUF``, ``HB`` and
 Origin      Instance names
 =========== ================================================================
 Hold        ``hold<n>``
-Slew/cap    ``load_slew<n>``, and the ``rebuffer<n>`` cells of the placed
-            layout
+Slew/cap    ``load_slew<n>``, ``wire<n>`` (long-wire repair), and the
+            ``rebuffer<n>`` cells of the placed layout
 Setup       the other ``rebuffer<n>`` cells, and ``remap<n>``
 Port        ``port_buffer<n>``
 Netlist     names with a hierarchy (a dot) or of the form ``_<n>_``, which

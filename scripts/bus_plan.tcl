@@ -152,7 +152,7 @@ proc origin {cell} {
   set name [$cell getName]
   if {[regexp {^hold\d+$} $name]} {
     return hold
-  } elseif {[regexp {^load_slew\d+$} $name]} {
+  } elseif {[regexp {^(load_slew|wire)\d+$} $name]} {
     return slew
   } elseif {[regexp {^rebuffer\d+$} $name]} {
     if {!$::placed_read} {
