@@ -1,11 +1,11 @@
 Design review
 =============
 
-The architecture was reviewed before design work by readers who had only the
-requirements and the plan, and again later from the plan alone. Each finding
-below is a failing case that they worked through, with the fix now in the
-specification and the bench run or layout run that covers it. Bench runs are
-named by their plusargs (``test=workload`` and so on).
+The plan was checked against the requirements before design work, again
+later from the plan alone, and the layout was read once it was routed at full
+size. Each finding below is a failing case worked through, with the fix now
+in the specification or the flow and the bench run or layout run that covers
+it. Bench runs are named by their plusargs (``test=workload`` and so on).
 
 First review
 ------------
@@ -132,3 +132,80 @@ Second review
      - The phase restarts at every segment except a connected strip segment
        of the same version.
      - ``test=shapes``
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The die was sized from the core at 5:1 and came out 4.92:1, while the
+       raster stage cuts its slot to the die.
+     - high
+     - The die is fixed at 9,825 sites by 393 rows (530.55 by 106.11 um),
+       exactly 5:1, with the core 2.16 um inside it (Design plan, Outline).
+     - Sign-off goals on the final layout
+   * - The strap via stacks left 0.480 um pads on M5, twenty times its
+       minimum width (rule M5.W.3), and a single V5 cut in every stack.
+     - high
+     - Cuts at a 0.108 um pitch, with the kit's single-cut M6_M5 rule left
+       out of the grid (Design plan, Power grid).
+     - Sign-off DRC of run G2
+   * - The line-state table's M4 stripes were fed from one strap pair, and
+       it read the worst static drop of the die (VDD 2.04%).
+     - medium
+     - Two strap pairs over the table, and five V5 cuts in every stack.
+     - Sign-off IR of runs G1 and G2
+   * - The project's skew script traced port registers six cells deep and
+       missed the reset-tree register whose mask gates an output valid, which
+       the clocks check failed at 42.2 ps.
+     - medium
+     - The script and the routed repair search each port's whole cone.
+     - Skew script and sign-off clocks check on the final layout
+   * - A near read station spread over the channel, and each group's read
+       select, which gates its 256 bits there, became a chain of up to 45
+       repair buffers (-76 ps).
+     - high
+     - Each near station is fenced at the middle of its four groups.
+     - Runs G2 and H3
+   * - The routed repair timed its changes on the wires from before them, so
+       a detour that the router took afterwards went unseen (228 ps slew).
+     - medium
+     - A touch-up stage repairs again on the ECO layout's own extraction.
+     - Sign-off electrical and slack on the final layout
+   * - The bus plan counted cells that are not a station's registers, such as
+       the write credit counters in the write ingress (192 um span).
+     - low
+     - A station holds only the registers that its bus feeds and that feed
+       its next station, and the plan names each station's span and its
+       farthest members.
+     - Bus plan of run G2
+   * - Single registers stray far from their station: the feedthrough's west
+       valid bit about 210 um, the descriptor path's and the descriptor
+       setup's registers over 140 um, several valid bits of the read stations.
+     - medium
+     - Open. The bus plan fails a member more than 50 um from its station's
+       median, and the fix is a fence for each such station.
+     - Bus plan of runs G2 and F6 (fails)
+   * - The feedthrough carries about 17 repeaters a bit and the read data bus
+       about 50, and hold buffers were suspected.
+     - low
+     - The plan counts repeaters by the repair that made them. Hold buffers
+       are 14% on the feedthrough, all on its input hop, where the west
+       station's clock arrives 43 ps after the inputs' reference, and most
+       of the rest are slew repeaters and inverter pairs.
+     - Bus plan of run G2
+   * - The read data bus crosses x = 400 um with about 1,850 nets and
+       x = 150 um with about 1,580, because the four groups of each half send
+       their beats to the near station separately, which is the main limit on
+       the channel's routing room.
+     - medium
+     - Recorded, with the RTL frozen. The near stations are fenced at the
+       middle of their groups, which keeps each group's run to its station
+       short.
+     - Bus plan of run G2

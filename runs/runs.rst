@@ -129,3 +129,63 @@ Area is the placed standard-cell utilization of the core, macros included.
      - 0 (router)
      - 67.4%
      - The final layout
+   * - G0
+     - 97,738 cells, 5:1 outline, F4's grid
+     - GDS
+     - -74.9
+     - n/a
+     - +7.4
+     - 0
+     - 0 (router)
+     - 530.55 x 106.11 um die
+     - The 5:1 outline and the grid
+   * - G1
+     - G0 and two strap pairs over the 64x64
+     - GDS, sign-off ir and clocks
+     - +18.8
+     - 0
+     - +7.2
+     - 0
+     - 0 (router)
+     - drop 1.99% / 1.39%
+     - The 5:1 outline and the grid
+   * - G2
+     - G1 and stacks at 0.108 um with five V5 cuts
+     - GDS, sign-off drc, power and ir
+     - -76.1
+     - n/a
+     - +5.0
+     - 0
+     - 0 M5.W.3 (119 of 594 windows)
+     - drop 1.69% / 1.82%
+     - The 5:1 outline and the grid
+   * - H2
+     - G2 and a fanout bound of 24 at placement
+     - global route, stopped
+     - -43.0
+     - n/a
+     - +2.6
+     - 0
+     - n/a
+     - n/a
+     - The 5:1 outline and the grid
+   * - H3
+     - G2 and fenced near read stations
+     - GDS, sign-off slack and electrical
+     - -0.2 (sign-off)
+     - -0.2
+     - +7.5 (sign-off)
+     - 0
+     - 2 slew pins (sign-off)
+     - n/a
+     - The 5:1 outline and the grid
+   * - F5
+     - H3 and the touch-up repair, clean checkout
+     - GDS, sign-off slack and electrical
+     - +3.0 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 6 slew pins (sign-off)
+     - n/a
+     - The 5:1 outline and the grid
