@@ -283,8 +283,8 @@ mouths.
 Pins
 ~~~~
 
-The west edge has 845 signal pins and the east edge 931, on M4 (48 nm pitch)
-and M6 (64 nm pitch). Over the 102 um edge, M4 has 2,125 tracks and M6 1,594,
+The west edge has 845 signal pins and the east edge 737, on M4 (48 nm pitch)
+and M6 (64 nm pitch). Beside the 101.8 um of the core, M4 has 2,120 tracks and M6 1,590,
 so with every second track used both edges fit with room to spare. Pins are
 grouped by interface in the order of the interface specification's port table,
 with ``clk`` and ``rst_n`` at the middle of the west edge.
@@ -295,7 +295,7 @@ Long buses
 The buses that cross the whole strip are the feedthrough (257 wires), the
 attribute write bus (about 270), the read data bus (257), and the read
 requests and credits (about 20), some 800 wires in any cross-section. They run
-on M6 across the full height (1,594 tracks) and on M4 in the channel, which is
+on M6 across the full height (1,590 tracks) and on M4 in the channel, which is
 about 57 um tall (1,190 tracks), before the power grid's via stacks take their
 share. M5 and M7 carry the crossings. The bus plan, taken from the routed
 database, gives each bus's length, layers, stations, repeaters and the worst

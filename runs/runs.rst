@@ -189,3 +189,13 @@ Area is the placed standard-cell utilization of the core, macros included.
      - 6 slew pins (sign-off)
      - n/a
      - The 5:1 outline and the grid
+   * - F6
+     - F5 and the second touch-up, clean checkout of c5e7da7
+     - GDS, project's own scripts
+     - +13.2 (flow)
+     - 0
+     - +7.6 (flow)
+     - 0
+     - 0 (router)
+     - 68.6%
+     - The final layout at 5:1

@@ -1,0 +1,56 @@
+The final layout at 5:1
+=======================
+
+Run F6 is the layout that ``make signoff`` rebuilt from a clean checkout of
+commit ``c5e7da7`` with an empty build folder, from synthesis to GDS, at five
+threads. It repeats run H3 exactly up to the ECO stage (the same slacks,
++4.46 and -5.27 ps before the ECO's repair, +9.16 and +7.60 ps after it),
+and adds the touch-up and the second touch-up.
+
+Touch-up repairs
+----------------
+
+Sign-off on H3 found one input path 0.2 ps short and two pins over the
+160 ps slew limit, on nets that the router had taken round congestion after
+the ECO's repair had timed them. The touch-up extracts the ECO's layout with
+the open extractor, repairs slew, capacitance, setup and hold, and routes the
+touched nets again. On its layout (run F5) sign-off passed slack in both
+modes and at every corner (+3.0 ps setup, +7.5 ps hold), but found six pins
+over the slew limit, again on nets that its own routes had changed and that
+the router's extraction did not show:
+
+.. code-block:: text
+
+   electrical slew/func/SS 6 pins over; worst u_attr_buffer._18430_/C2 0.2605 ns (at most 0.16), load_slew67651/A 0.2314 ns (at most 0.16)
+
+The second touch-up repeats the repair on the open extractor's reading of
+F5, where it found seven slew violations, and ends at +13.2 ps setup and
++7.6 ps hold by the router's own reading.
+
+A first version of the touch-up also moved the port registers that were
+still late a clock buffer up. It moved 329 registers, and after routing the
+east feedthrough registers' new clock nets read 802 ps of slew, with output
+paths 149.8 ps short, so the step was taken out again.
+
+Project's own scripts on F6
+---------------------------
+
+================================ ==================================================
+Script                           Result on F6
+================================ ==================================================
+Utilization                      68.6% placed (55.9% at the start), pass
+SLVT share                       14.2%, pass
+Floorplan and scan               35,490 scan flops on 17 chains, pass
+Scan shift                       pass
+Four-state run after reset       pass
+Flow check                       pass at both corners
+Hand-off views and read-back     pass
+Skew and insertion (SS)          ``clk`` 398.9 ps mean, 66.5 ps skew; ``hclk``
+                                 119.8 ps, 1.8 ps; east port registers up to
+                                 35.8 ps from the mean (window 35.5), fail
+Bus plan                         every segment positive; 8 members beyond the
+                                 50 um reach, fail
+================================ ==================================================
+
+These ran from the head's scripts on F6's files, beside the sign-off run,
+not as the steps of ``make signoff``.

@@ -10,52 +10,51 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-*The routed layout of run F2 (west on the left): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west.*
+*The final layout of run F6 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel.*
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `e87e78b`.
-The layout figures come from run F4, which the flow at the head of this
-repository makes from that RTL (two lanes), and from run F2, which differs
-from it only in the macros' clock leaves and has the same power grid; the
-bench figures come from the whole sign-off run S2 (see
-[runs/runs.rst](runs/runs.rst)). Timing through the SRAM macros rests on
-their typical-only views, derated by 10%, and is an estimate, as are power
-and static drop.
+The design is **not signed off**: the whole sign-off run S3 on the final layout was still running when these figures were written, and the project's skew script reads one east port register 0.3 ps outside the clocks check's window. The RTL is frozen at commit `e87e78b`. The layout
+figures come from run F6, the final layout that `make signoff` rebuilt from a
+clean checkout of commit `c5e7da7`, and from the whole sign-off run S3 on it
+(see [runs/runs.rst](runs/runs.rst) and the run record The 5:1 outline and the
+grid). Later commits change documents only. Timing through the SRAM macros
+rests on their typical-only views, derated by 10%, and is an estimate, as are
+power and static drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +7.5 ps, hold +5.0 ps, both modes and corners | F4 |
-| Fabric clock | 1250 ps | met (in the same slack check) | F4 |
-| Port budgets | per interface | met; port registers within 25.0 ps of the mean at SS by the project's script (35.5 allowed) | F4 |
-| Attribute read latency | at most 6 cycles | 6 | S2 bench |
-| Feedthrough latency | at most 4, equal for every bit | 3 | S2 bench |
-| Primitives a clock | at least 0.97 | 0.9921 | S2 bench |
-| Fragments a lane a clock | at least 0.97 | 1.0000 | S2 bench |
-| Full-slot primitives a clock | at least 0.121 | 0.1249 | S2 bench |
-| Size | about 85,000 cells, LANES 2 to 5 | 97,704 synthesized cells at LANES = 2 | S2 |
-| Outline | 5:1, 56% starting utilization | die 525.636 x 106.920 um, core 53,487 um2 | F2 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | met | F2 |
-| Static drop | 2% a rail | VDD 2.04% (open), VSS 1.64% | F2 |
-| SLVT share | at most 35% of cells | 10.7% | F2 |
-| DRC, LVS | no marker beyond a stock block's | LVS passes; DRC has 9,670 markers of M5.W.3 (open) | F2 |
-| Bus plan | every segment positive | every segment positive | F2 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | flow +13.2 ps setup, +7.6 ps hold; sign-off on F5, one repair earlier, +3.0 ps setup, +7.5 ps hold | S3 |
+| Fabric clock | 1250 ps | met (in the same slack check) | S3 |
+| Port budgets | per interface | met in the slack check | S3 |
+| Port registers near the mean clock | within 35.5 ps | 35.8 ps at `u_feedthrough.east_data[57]` by the project's script (SS); the check itself read 27.1 ps on run G1 | S3, F6 |
+| Clock insertion and skew | (reported) | `clk` 398.9 ps mean insertion, 66.5 ps skew; `hclk` 119.8 ps, 1.8 ps (SS, project's script) | F6 |
+| Attribute read latency | at most 6 cycles | 6 | S3 bench |
+| Feedthrough latency | at most 4, equal for every bit | 3 | S3 bench |
+| Primitives a clock | at least 0.97 | 0.9921 | S3 bench |
+| Fragments a lane a clock | at least 0.97 | 1.0000 | S3 bench |
+| Full-slot primitives a clock | at least 0.121 | 0.1249 | S3 bench |
+| Size | about 85,000 cells, LANES 2 to 5 | 97,738 synthesized cells at LANES = 2 | S3 |
+| Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | die 530.55 x 106.11 um, 56,297 um2, 5.00:1 | S3 goals |
+| Utilization | 56% at the start | 55.9% from synthesis, 68.6% placed and routed | F6 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | met | S3 |
+| Static drop | 2% a rail | VDD 1.69%, VSS 1.82% on run G2, the same grid | S3 |
+| SLVT share | at most 35% of cells | 14.2% | F6 |
+| DRC, LVS | no marker beyond a stock block's | no M5.W.3 marker on run G2 (119 of 594 windows judged); LVS passes on S3 | S3 |
+| Bus plan | every segment positive | every segment positive; 8 station members beyond the 50 um reach (open) | F6 |
 
-What is open stands in [signoff/pending](signoff/pending) with its figure.
-What is closed: the function checks (bench, coverage, mutants, and gate-level
-simulation and the rtl check on run S2), equivalence with the RTL, structure,
-crossings, setup and hold slack in both modes at both corners, electrical
-limits, placement, the grid, routing and LVS, and the project's own scan
-shift, four-state, flow, floorplan and bus plan checks.
+What is closed on run S3 so far: size, structure, design, placement, grid,
+equivalence of the final netlist with the synthesized one, crossings,
+coverage, LVS and the rtl check. The project's own scripts on F6 pass the
+utilization, SLVT share, floorplan and scan (35,490 flops on 17 chains),
+scan shift, four-state, flow check and hand-off checks.
 
-Run F3 tried 0.6 um straps and two strap pairs over the line-state table.
-The via stacks kept five cuts, so rule M5.W.3 stayed, and the flow's setup
-slack fell to -31.8 ps, so the change was taken back.
-
-RTL freeze is declared at commit `e87e78b`. At the starting utilization of
-56%, the frozen netlist gives a die of 525.636 by 106.920 um with a core of
-521.316 by 102.600 um (5.08:1) at 2.160 um from the die edge, on the
-placement grid.
+What is open: the rest of run S3, the record it writes, and two of the
+project's own checks on F6. The skew script reads the east edge's worst port
+register 35.8 ps from the mean clock arrival, against 35.5 ps, and the bus
+plan fails eight registers that stand more than 50 um from their station's
+median (the feedthrough's west valid bit at 208.7 um, for one), for which a
+fence a station is the next step.
 
 ## Documents
 
@@ -63,7 +62,9 @@ placement grid.
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | The design plan: units, memories, clocks, floorplan, sizes and budgets |
 | [doc/interface.rst](doc/interface.rst) | The interface specification: ports, formats, registers, rasterization rules, ordering |
+| [doc/integration.rst](doc/integration.rst) | The integration notes: outline, pins, supplies, clocks, resets, budgets and views |
 | [doc/design_review.rst](doc/design_review.rst) | The review findings with their fixes and tests |
+| [doc/verification.rst](doc/verification.rst) | The testbench, its runs, coverage and mutants |
 | [doc/verification_models.rst](doc/verification_models.rst) | The protocol models of the slot protocol and the group buffer |
 | [doc/bus_plan.rst](doc/bus_plan.rst) | How the bus plan is taken from the routed database |
 | [runs/runs.rst](runs/runs.rst) | The table of runs, with a record of each run that decided something |
@@ -86,8 +87,9 @@ room (the layout takes several GB), or let make create it.
 | `make equivalence` | Equivalence of a netlist with the RTL |
 | `make scan-shift`, `make xcheck` | The scan shift simulation and the four-state check after reset |
 | `make bus-plan` | The bus plan from the routed layout |
-| `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC and netlist |
-| `make signoff` | The final layout from a clean checkout, the sign-off command and the project's own scripts |
+| `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC for both modes and netlist |
+| `make handoff-selftest` | Each hand-off check run on a damaged copy of its view |
+| `make signoff` | The final layout from a clean checkout, the sign-off command and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make model` | The protocol models (outside CI) |
 | `make ci` | What CI runs |
 
