@@ -254,11 +254,11 @@ length where your grid crosses it. Because the abstract blocks M9 over the
 whole die, your own grid must not run M9 straps across the block.
 
 The static drop must stay within 2% of the supply on each rail, from your
-supply to the block's cell rails. The sign-off run of the release measured
-this block's own static drop, from its M9 straps to its cell rails, at
-DROP_VDD of the supply on VDD and DROP_VSS on VSS: that is the share of each
-rail's 2% budget that the block uses, and your grid, from the supply to the
-straps, must stay within the rest. The figures rest on the macros' power
+supply to the block's cell rails. Sign-off measured this block's own static
+drop, from its M9 straps to its cell rails, at 1.69% of the supply on VDD and
+1.82% on VSS (run G2, whose grid the final layout keeps). That is the share of
+each rail's 2% budget that the block uses, so your grid, from the supply to
+the straps, must stay within 0.31 points on VDD and 0.18 points on VSS. The figures rest on the macros' power
 from their typical views and are estimates (section Estimates and limits).
 
 Clocks
@@ -273,19 +273,19 @@ pin, and ``clk`` and ``hclk`` carry the minimum and maximum clock tree path as
 arcs of their own.
 
 The table gives the insertion delays from ``clocks_slow.txt`` and
-``clocks_fast.txt`` of the views of the final layout; the same files come with
+``clocks_fast.txt`` of the views of the final layout (run F6); the same files come with
 every delivery. Each sink counts with the middle of its early and late
 arrival, and the figures include the 5% on-chip variation derate.
 
 ====== ========= ========== ======= ========= ========= =========
 Clock  Corner    Sinks      Count   Earliest  Mean      Latest
 ====== ========= ========== ======= ========= ========= =========
-clk    slow      registers  35,377  300.5     341.5     407.7
-clk    slow      macros     34      284.3     329.3     380.0
-clk    fast      registers  35,377  187.5     219.6     275.0
-clk    fast      macros     34      182.2     217.2     263.1
-hclk   slow      registers  115     75.1      82.6      90.2
-hclk   fast      registers  115     49.5      54.3      59.1
+clk    slow      registers  35,377  306.6     344.3     421.0
+clk    slow      macros     34      293.9     338.3     404.7
+clk    fast      registers  35,377  191.4     218.7     263.6
+clk    fast      macros     34      183.8     214.2     254.5
+hclk   slow      registers  115     78.9      87.0      94.9
+hclk   fast      registers  115     52.4      57.8      63.2
 ====== ========= ========== ======= ========= ========= =========
 
 The delays are in ps from the clock pin. Balance your tree so that the
@@ -524,8 +524,7 @@ on a memory's power is an estimate:
 * the block's own slack, and the hold repair at the memories' pins;
 * the clock insertion delays at the macros (the ``macros`` rows of
   ``clocks_slow.txt`` and ``clocks_fast.txt``);
-* the block's power and its static drop (DROP_VDD and DROP_VSS of section
-  Supply), which take the macros' power from their typical views (1.2 mW for
+* the block's power and its static drop (section Supply), which take the macros' power from their typical views (1.2 mW for
   each 128x64, 2.5 mW for the 64x256 and 1.0 mW for the 64x64).
 
 No port arc of the timing models passes through a memory: every port path
