@@ -20,7 +20,7 @@ PNR_4_groute = $(PNR_DIR)/3_cts.odb flow/groute.tcl
 PNR_5_route = $(PNR_DIR)/4_groute.odb flow/route.tcl
 PNR_6_eco = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/eco.tcl flow/port_clocks.tcl
 PNR_6_touchup = $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.rcx.spef flow/touchup.tcl
-PNR_6_retouch = $(PNR_DIR)/6_touchup.odb $(PNR_DIR)/6_touchup.rcx.spef flow/retouch.tcl
+PNR_6_retouch = $(PNR_DIR)/6_touchup.odb $(PNR_DIR)/6_touchup.rcx.spef flow/retouch.tcl flow/touchup.tcl
 PNR_6_final = $(PNR_DIR)/6_retouch.odb flow/final.tcl
 
 .PHONY: floorplan place cts groute route eco touchup retouch final pnr FORCE
