@@ -1,9 +1,13 @@
 The final layout at 5:1
 =======================
 
-Run F6 is the layout that ``make signoff`` rebuilt from a clean checkout of
-commit ``c5e7da7`` with an empty build folder, from synthesis to GDS, at five
-threads. It repeats run H3 exactly up to the ECO stage (the same slacks,
+Run F6 is the final layout, built in a clean checkout with an empty build
+folder, from synthesis to GDS, at five threads. The checkout started at commit
+``a22f462`` and was brought forward as the touch-up stages were added, each
+stage starting from the last one whose inputs were unchanged, up to commit
+``c5e7da7``, whose inputs every stage of F6 has. ``make signoff`` at that
+commit then found the layout up to date and started the whole sign-off run
+S3. It repeats run H3 exactly up to the ECO stage (the same slacks,
 +4.46 and -5.27 ps before the ECO's repair, +9.16 and +7.60 ps after it),
 and adds the touch-up and the second touch-up.
 
@@ -54,3 +58,27 @@ Bus plan                         every segment positive; 8 members beyond the
 
 These ran from the head's scripts on F6's files, beside the sign-off run,
 not as the steps of ``make signoff``.
+
+Sign-off run S3
+---------------
+
+S3 is ``signoff run signoff/lpu.toml -j 4 --record`` on F6, started by
+``make signoff SIGNOFF_ARGS=--record``. The session that ran it ended before
+it did. By then it had reported:
+
+.. code-block:: text
+
+   PASS  size, structure, design, placement, grid, equiv, crossings, coverage, lvs, rtl
+   FAIL  electrical   7 of 13 items passed, 3807 s
+           fail slew/func/SS: 3 pins over; worst load_slew67651/A 0.2404 ns (at most 0.16), load_slew71646/Y 0.1848 ns (at most 0.16)
+   PASS  parasitics, slack (45 of 45 items), corners, bench (14 of 14), macros
+   N/A   rebuilt, frozen, lock (no ../shared/lock in a clean checkout), antenna
+
+drc, power, ir, clocks, gatesim, mutants, routing, sdc, constrained,
+exceptions, goals, faults and record had not finished, so no verdict was
+given, ``runs/signoff.csv`` was not written, and ``make signoff`` did not
+reach its own steps (those in the table above ran beside it).
+
+The slew pin that S3 reads worst, ``load_slew67651/A``, read 231 ps on F5
+and 240 ps on F6: the second touch-up's extraction did not show it over the
+limit, so it was left, while the seven pins that it did show were mended.

@@ -199,3 +199,13 @@ Area is the placed standard-cell utilization of the core, macros included.
      - 0 (router)
      - 68.6%
      - The final layout at 5:1
+   * - S3
+     - layout of F6
+     - whole sign-off with --record, not finished
+     - setup and hold met (45 of 45 items)
+     - 0
+     - met
+     - n/a
+     - 3 slew pins (electrical); drc not finished
+     - n/a
+     - The final layout at 5:1

@@ -14,20 +14,23 @@ in this repository.
 
 ## Status
 
-The design is **not signed off**: the whole sign-off run S3 on the final layout was still running when these figures were written, and the project's skew script reads one east port register 0.3 ps outside the clocks check's window. The RTL is frozen at commit `e87e78b`. The layout
-figures come from run F6, the final layout that `make signoff` rebuilt from a
-clean checkout of commit `c5e7da7`, and from the whole sign-off run S3 on it
-(see [runs/runs.rst](runs/runs.rst) and the run record The 5:1 outline and the
-grid). Later commits change documents only. Timing through the SRAM macros
+The design is **not signed off**, and release 1.0 is not tagged. The whole sign-off run S3 on the final layout had passed 15 checks and failed one (three pins over the slew limit) when the session that ran it ended, and 13 checks had not finished. The RTL is frozen at commit `e87e78b`. The layout
+figures come from run F6, the final layout built in a clean checkout with an
+empty build folder, whose every stage has the inputs of commit `c5e7da7`, and
+from the whole sign-off run S3 that `make signoff` started on it (see
+[runs/runs.rst](runs/runs.rst) and the run records The 5:1 outline and the grid
+and The final layout at 5:1). Later commits change documents, the pending
+list, the bus plan's repeater classes and the form of the touch-up scripts,
+which rebuild F6's layout exactly. Timing through the SRAM macros
 rests on their typical-only views, derated by 10%, and is an estimate, as are
 power and static drop.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | flow +13.2 ps setup, +7.6 ps hold; sign-off on F5, one repair earlier, +3.0 ps setup, +7.5 ps hold | S3 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +3.0 ps, hold +7.5 ps on run F5 in both modes at every corner; S3 passed every slack item on F6 (45 of 45) | S3 |
 | Fabric clock | 1250 ps | met (in the same slack check) | S3 |
 | Port budgets | per interface | met in the slack check | S3 |
-| Port registers near the mean clock | within 35.5 ps | 35.8 ps at `u_feedthrough.east_data[57]` by the project's script (SS); the check itself read 27.1 ps on run G1 | S3, F6 |
+| Port registers near the mean clock | within 35.5 ps | 35.8 ps at `u_feedthrough.east_data[57]` by the project's script (SS), which read 1.3 ps above the check on run G1; the check did not finish on S3 | S3, F6 |
 | Clock insertion and skew | (reported) | `clk` 398.9 ps mean insertion, 66.5 ps skew; `hclk` 119.8 ps, 1.8 ps (SS, project's script) | F6 |
 | Attribute read latency | at most 6 cycles | 6 | S3 bench |
 | Feedthrough latency | at most 4, equal for every bit | 3 | S3 bench |
@@ -38,23 +41,34 @@ power and static drop.
 | Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | die 530.55 x 106.11 um, 56,297 um2, 5.00:1 | S3 goals |
 | Utilization | 56% at the start | 55.9% from synthesis, 68.6% placed and routed | F6 |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | met | S3 |
-| Static drop | 2% a rail | VDD 1.69%, VSS 1.82% on run G2, the same grid | S3 |
+| Static drop | 2% a rail | VDD 1.69%, VSS 1.82% on run G2, which has the final grid; not finished on S3 | S3 |
 | SLVT share | at most 35% of cells | 14.2% | F6 |
-| DRC, LVS | no marker beyond a stock block's | no M5.W.3 marker on run G2 (119 of 594 windows judged); LVS passes on S3 | S3 |
+| DRC, LVS | no marker beyond a stock block's | no M5.W.3 marker on run G2 (119 of 594 windows judged); not finished on S3; LVS passes on S3 | S3 |
 | Bus plan | every segment positive | every segment positive; 8 station members beyond the 50 um reach (open) | F6 |
 
-What is closed on run S3 so far: size, structure, design, placement, grid,
-equivalence of the final netlist with the synthesized one, crossings,
-coverage, LVS and the rtl check. The project's own scripts on F6 pass the
-utilization, SLVT share, floorplan and scan (35,490 flops on 17 chains),
-scan shift, four-state, flow check and hand-off checks.
+Closed on run S3: size, structure, design, placement, grid, equivalence of
+the final netlist with the synthesized one, the rtl check, crossings,
+coverage, the bench, LVS, parasitics, corners, slack in both modes at every
+corner, and the macros. The project's own scripts on F6 pass utilization,
+SLVT share, floorplan and scan (35,490 flops on 17 chains), scan shift, the
+four-state run, the flow check and every hand-off check.
 
-What is open: the rest of run S3, the record it writes, and two of the
-project's own checks on F6. The skew script reads the east edge's worst port
-register 35.8 ps from the mean clock arrival, against 35.5 ps, and the bus
-plan fails eight registers that stand more than 50 um from their station's
-median (the feedthrough's west valid bit at 208.7 um, for one), for which a
-fence a station is the next step.
+Open:
+
+* Electrical: three pins over the 160 ps slew limit at SS, worst 240 ps at
+  `load_slew67651/A`, on a net that the router took round congestion after
+  the last repair had timed it. Three routed repairs left 2, 6 and 3 such
+  pins, and it stands in [signoff/pending](signoff/pending).
+* Not finished on S3 when the session ended: drc, power, ir, clocks,
+  gatesim, mutants, routing, sdc, constrained, exceptions, goals, faults and
+  record, so `runs/signoff.csv` has no row. Earlier runs passed drc (G2),
+  power and ir (G1, G2) and clocks (G1, 5,004 s) on layouts with the same
+  grid and flow up to the ECO stage.
+* The project's skew script reads one east port register 35.8 ps from the
+  mean, against the check's 35.5 ps window.
+* The bus plan fails eight registers more than 50 um from their station's
+  median, such as the feedthrough's west valid bit at 208.7 um. A fence for
+  each such station is the next step.
 
 ## Documents
 
