@@ -149,7 +149,7 @@ Layout review
      - high
      - The die is fixed at 9,825 sites by 393 rows (530.55 by 106.11 um),
        exactly 5:1, with the core 2.16 um inside it (Design plan, Outline).
-     - Sign-off goals on the final layout
+     - Sign-off goals, not finished on run S3; the floorplan check on F6
    * - The strap via stacks left 0.480 um pads on M5, twenty times its
        minimum width (rule M5.W.3), and a single V5 cut in every stack.
      - high
@@ -166,7 +166,8 @@ Layout review
        the clocks check failed at 42.2 ps.
      - medium
      - The script and the routed repair search each port's whole cone.
-     - Skew script and sign-off clocks check on the final layout
+     - Clocks check on run G1 (27.1 ps); the skew script on F6 reads 35.8 ps
+       (open)
    * - A near read station spread over the channel, and each group's read
        select, which gates its 256 bits there, became a chain of up to 45
        repair buffers (-76 ps).
@@ -176,8 +177,9 @@ Layout review
    * - The routed repair timed its changes on the wires from before them, so
        a detour that the router took afterwards went unseen (228 ps slew).
      - medium
-     - A touch-up stage repairs again on the ECO layout's own extraction.
-     - Sign-off electrical and slack on the final layout
+     - Two touch-up stages repair again on the open extractor's reading of
+       the layout before them.
+     - Run S3: slack passes, three slew pins remain (open)
    * - The bus plan counted cells that are not a station's registers, such as
        the write credit counters in the write ingress (192 um span).
      - low
