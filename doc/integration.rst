@@ -255,10 +255,10 @@ whole die, your own grid must not run M9 straps across the block.
 
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
-drop, from its M9 straps to its cell rails, at 1.69% of the supply on VDD and
-1.82% on VSS (run G2, whose grid the final layout keeps). That is the share of
-each rail's 2% budget that the block uses, so your grid, from the supply to
-the straps, must stay within 0.31 points on VDD and 0.18 points on VSS. The figures rest on the macros' power
+drop, from its M9 straps to its cell rails, at 1.41% of the supply on VDD and
+1.08% on VSS on the final layout (run S3). That is the share of each rail's 2%
+budget that the block uses, so your grid, from the supply to the straps, must
+stay within 0.59 points on VDD and 0.92 points on VSS. The figures rest on the macros' power
 from their typical views and are estimates (section Estimates and limits).
 
 Clocks

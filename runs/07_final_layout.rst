@@ -71,10 +71,11 @@ it did. By then it had reported:
    PASS  size, structure, design, placement, grid, equiv, crossings, coverage, lvs, rtl
    FAIL  electrical   7 of 13 items passed, 3807 s
            fail slew/func/SS: 3 pins over; worst load_slew67651/A 0.2404 ns (at most 0.16), load_slew71646/Y 0.1848 ns (at most 0.16)
-   PASS  parasitics, slack (45 of 45 items), corners, bench (14 of 14), macros
+   PASS  parasitics, slack (45 of 45 items), corners, bench (14 of 14), macros, power
+   PASS  ir           2 of 2 items passed, 7177 s   (VDD 1.41 %, VSS 1.08 %)
    N/A   rebuilt, frozen, lock (no ../shared/lock in a clean checkout), antenna
 
-drc, power, ir, clocks, gatesim, mutants, routing, sdc, constrained,
+drc, clocks, gatesim, mutants, routing, sdc, constrained,
 exceptions, goals, faults and record had not finished, so no verdict was
 given, ``runs/signoff.csv`` was not written, and ``make signoff`` did not
 reach its own steps (those in the table above ran beside it).
