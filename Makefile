@@ -23,7 +23,7 @@ model:
 # Continuous integration: the function checks, the flow at full size, the
 # project's own layout checks and equivalence of the final netlist
 CI_DIR = $(BUILD)/ci
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 CI_STEPS = function synth final flow-check floorplan-check early scan-shift xcheck equivalence
 
@@ -67,9 +67,10 @@ signoff: gds
 	@$(MAKE) --no-print-directory signoff-run
 
 signoff-run:
+	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
-	echo "signoff: the sign-off command, whole"; \
-	if signoff run signoff/lpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "signoff: the sign-off command, whole, beside the project's own scripts; its report follows them"; \
+	signoff run signoff/lpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  case $$step in \
@@ -79,5 +80,8 @@ signoff-run:
 	  esac; \
 	  if $(MAKE) --no-print-directory $$target $$check_def; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
+	if wait $$command; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "signoff: the sign-off command's report ($(BUILD)/signoff.log)"; \
+	cat $(BUILD)/signoff.log; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
