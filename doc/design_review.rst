@@ -166,8 +166,8 @@ Layout review
        the clocks check failed at 42.2 ps.
      - medium
      - The script and the routed repair search each port's whole cone.
-     - Clocks check on run G1 (27.1 ps); the skew script on F6 reads 35.8 ps
-       (open)
+     - Clocks check on runs G1 (27.1 ps) and S4 (31.4 ps); the skew script
+       reads 35.8 ps on F7 (open) and 13.9 ps on trial T1
    * - A near read station spread over the channel, and each group's read
        select, which gates its 256 bits there, became a chain of up to 45
        repair buffers (-76 ps).
@@ -178,8 +178,11 @@ Layout review
        a detour that the router took afterwards went unseen (228 ps slew).
      - medium
      - Two touch-up stages repair again on the open extractor's reading of
-       the layout before them.
-     - Run S3: slack passes, three slew pins remain (open)
+       the layout before them, and a polish stage then sizes up the drivers
+       of the pins still over the limit, which adds no net for the router to
+       take round congestion.
+     - Run S3 (three slew pins after the touch-ups); run K1 (electrical 13
+       of 13 after the polish)
    * - The bus plan counted cells that are not a station's registers, such as
        the write credit counters in the write ingress (192 um span).
      - low
@@ -191,9 +194,11 @@ Layout review
        valid bit about 210 um, the descriptor path's and the descriptor
        setup's registers over 140 um, several valid bits of the read stations.
      - medium
-     - Open. The bus plan fails a member more than 50 um from its station's
-       median, and the fix is a fence for each such station.
-     - Bus plan of runs G2 and F6 (fails)
+     - The bus plan fails a member more than 50 um from its station's
+       median. Trial T1 fences every station at its pins or its place, which
+       is not yet in the released layout.
+     - Bus plan of runs G2 and F7 (fails); trial T1 (no member beyond the
+       reach at placement and global route)
    * - The feedthrough carries about 17 repeaters a bit and the read data bus
        about 50, and hold buffers were suspected.
      - low

@@ -256,7 +256,7 @@ whole die, your own grid must not run M9 straps across the block.
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
 drop, from its M9 straps to its cell rails, at 1.41% of the supply on VDD and
-1.08% on VSS on the final layout (run S3). That is the share of each rail's 2%
+1.08% on VSS on the final layout (run S4). That is the share of each rail's 2%
 budget that the block uses, so your grid, from the supply to the straps, must
 stay within 0.59 points on VDD and 0.92 points on VSS. The figures rest on the macros' power
 from their typical views and are estimates (section Estimates and limits).
@@ -273,7 +273,7 @@ pin, and ``clk`` and ``hclk`` carry the minimum and maximum clock tree path as
 arcs of their own.
 
 The table gives the insertion delays from ``clocks_slow.txt`` and
-``clocks_fast.txt`` of the views of the final layout (run F6); the same files come with
+``clocks_fast.txt`` of the views of the final layout (run F7); the same files come with
 every delivery. Each sink counts with the middle of its early and late
 arrival, and the figures include the 5% on-chip variation derate.
 
