@@ -209,3 +209,63 @@ Area is the placed standard-cell utilization of the core, macros included.
      - 3 slew pins (electrical); drc not finished
      - n/a
      - The final layout at 5:1
+   * - C1
+     - layout of F6
+     - sign-off routing check alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - routing passes (6 of 6)
+     - n/a
+     - The polish stage and the release run
+   * - C2
+     - layout of F6
+     - sign-off clocks check alone, stopped after 85 min to free memory for S4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no verdict
+     - n/a
+     - The polish stage and the release run
+   * - K1
+     - F6 with the polish stage
+     - GDS, sign-off electrical and slack
+     - +3.6 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0 slew pins (sign-off)
+     - 68.7%
+     - The polish stage and the release run
+   * - F7
+     - F6 and the polish stage, clean checkout of 033abb3 brought forward to 1581c94
+     - GDS, project's own scripts in ``make signoff``
+     - +11.0 (flow check)
+     - 0
+     - +7.5 (flow check)
+     - 0
+     - 0 (router)
+     - 68.6%
+     - The polish stage and the release run
+   * - S4
+     - layout of F7
+     - whole sign-off with --record, from ``make signoff``
+     - +3.6 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 27 checks
+     - n/a
+     - The polish stage and the release run
+   * - T1
+     - F6's netlist, fences at every station
+     - final layout, own skew script and bus plan
+     - +31.7 (flow, after the ECO)
+     - 0
+     - +6.3 (flow)
+     - 19,146 at global route
+     - 0 (router)
+     - 68.9%
+     - The polish stage and the release run

@@ -10,65 +10,79 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-*The final layout of run F6 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel.*
+*The final layout of run F7 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel.*
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not tagged. The whole sign-off run S3 on the final layout had passed 17 checks and failed one (three pins over the slew limit) when the session that ran it ended, and 11 checks had not finished. The RTL is frozen at commit `e87e78b`. The layout
-figures come from run F6, the final layout built in a clean checkout with an
-empty build folder, whose every stage has the inputs of commit `c5e7da7`, and
-from the whole sign-off run S3 that `make signoff` started on it (see
-[runs/runs.rst](runs/runs.rst) and the run records The 5:1 outline and the grid
-and The final layout at 5:1). Later commits change documents, the pending
-list, the bus plan's repeater classes and the form of the touch-up scripts,
-which rebuild F6's layout exactly. Timing through the SRAM macros
-rests on their typical-only views, derated by 10%, and is an estimate, as are
-power and static drop.
+Release 1.0 is tagged `v1.0`. The sign-off command passes the final layout:
+run S4, the whole `signoff run signoff/lpu.toml --record` that
+`make signoff` ran on the layout that it rebuilt from a clean checkout (run
+F7), gave **SIGNOFF PASS** with 27 checks and wrote
+[runs/signoff.csv](runs/signoff.csv). The design is **not signed off**,
+because two of the project's own scripts still miss on that layout: the
+skew script reads one east port register 35.8 ps from the mean clock
+arrival (window 35.5 ps), and the bus plan finds eight station registers
+beyond its 50 um reach. Both stand in [signoff/pending](signoff/pending).
+
+The figures come from commit `1581c94`, at which F7 was built and S4 ran
+(the clean clone was built at `033abb3` and brought forward to `1581c94`,
+which adds the polish stage, so that only that stage, the final stage and
+the GDS were rebuilt). Later commits change documents, the pending list and
+`runs/`. The RTL is frozen at commit `e87e78b`. Timing through the SRAM
+macros rests on their typical-only views, derated by 10%, and is an
+estimate, as are power and static drop. See [runs/runs.rst](runs/runs.rst)
+and its record The polish stage and the release run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +3.0 ps, hold +7.5 ps on run F5 in both modes at every corner; S3 passed every slack item on F6 (45 of 45) | S3 |
-| Fabric clock | 1250 ps | met (in the same slack check) | S3 |
-| Port budgets | per interface | met in the slack check | S3 |
-| Port registers near the mean clock | within 35.5 ps | 35.8 ps at `u_feedthrough.east_data[57]` by the project's script (SS), which read 1.3 ps above the check on run G1; the check did not finish on S3 | S3, F6 |
-| Clock insertion and skew | (reported) | `clk` 398.9 ps mean insertion, 66.5 ps skew; `hclk` 119.8 ps, 1.8 ps (SS, project's script) | F6 |
-| Attribute read latency | at most 6 cycles | 6 | S3 bench |
-| Feedthrough latency | at most 4, equal for every bit | 3 | S3 bench |
-| Primitives a clock | at least 0.97 | 0.9921 | S3 bench |
-| Fragments a lane a clock | at least 0.97 | 1.0000 | S3 bench |
-| Full-slot primitives a clock | at least 0.121 | 0.1249 | S3 bench |
-| Size | about 85,000 cells, LANES 2 to 5 | 97,738 synthesized cells at LANES = 2 | S3 |
-| Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | die 530.55 x 106.11 um, 56,297 um2, 5.00:1 | S3 goals |
-| Utilization | 56% at the start | 55.9% from synthesis, 68.6% placed and routed | F6 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | met | S3 |
-| Static drop | 2% a rail | VDD 1.41%, VSS 1.08% (power and ir pass) | S3 |
-| SLVT share | at most 35% of cells | 14.2% | F6 |
-| DRC, LVS | no marker beyond a stock block's | no M5.W.3 marker on run G2 (119 of 594 windows judged); not finished on S3; LVS passes on S3 | S3 |
-| Bus plan | every segment positive | every segment positive; 8 station members beyond the 50 um reach (open) | F6 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +3.6 ps, hold +7.5 ps, both modes at every corner (45 of 45 slack items) | S4 |
+| Fabric clock | 1250 ps | met (in the same slack check) | S4 |
+| Port budgets | per interface | met in the slack check | S4 |
+| Port registers near the mean clock | within 35.5 ps | 31.4 ps at `u_frag_output.frag_data[88]` (clocks check, SS); 35.8 ps at `u_feedthrough.east_data[57]` by the project's script (open) | S4, F7 |
+| Clock insertion and skew | (reported) | `clk` 370.6 ps mean arrival, 61.3 ps skew (clocks check, SS); the project's script reads 398.9 ps and 66.5 ps, `hclk` 119.8 ps and 1.8 ps | S4, F7 |
+| Slew, capacitance | 160 ps, Liberty limits | worst slew 136 ps at SS, no pin over | S4 |
+| Attribute read latency | at most 6 cycles | 6 | S4 bench |
+| Feedthrough latency | at most 4, equal for every bit | 3 | S4 bench |
+| Primitives a clock | at least 0.97 | 0.9921 | S4 bench |
+| Fragments a lane a clock | at least 0.97 | 1.0000 | S4 bench |
+| Full-slot primitives a clock | at least 0.121 | 0.1249 | S4 bench |
+| Size | about 85,000 cells, LANES 2 to 5 | 97,704 synthesized cells at LANES = 2 | S4 |
+| Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | die 530.55 x 106.11 um, 56,297 um2, 5.00:1 | S4 goals |
+| Utilization | 56% at the start | 55.9% from synthesis, 68.6% placed and routed | F7 |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | met | S4 |
+| Static drop | 2% a rail | VDD 1.41%, VSS 1.08% | S4 |
+| Power | (reported) | 255.2 mW at TT on the workload (estimate) | S4 |
+| SLVT share | at most 35% of cells | 14.2% | F7 |
+| DRC, LVS | no marker beyond a stock block's | drc passes on the 119 of 594 windows that the command judged; LVS passes | S4 |
+| Bus plan | every segment positive | every segment positive; 8 station members beyond the 50 um reach (open) | F7 |
 
-Closed on run S3: size, structure, design, placement, grid, equivalence of
-the final netlist with the synthesized one, the rtl check, crossings,
-coverage, the bench, LVS, parasitics, corners, slack in both modes at every
-corner, the macros, power and the static drop (VDD 1.41%, VSS 1.08%). The project's own scripts on F6 pass utilization,
-SLVT share, floorplan and scan (35,490 flops on 17 chains), scan shift, the
-four-state run, the flow check and every hand-off check.
+Closed on run S4: every check of the sign-off command (size, structure,
+design, the bench, placement, coverage, grid, equivalence, crossings, LVS,
+the rtl check, electrical, parasitics, slack, corners, macros, power, the
+static drop, gate-level simulation, DRC, mutants, exceptions, clocks,
+constrained, SDC, routing and the goals). The project's own scripts pass
+utilization, SLVT share, the flow check at both corners, floorplan and scan
+(35,490 flops on 17 chains), scan shift, the four-state run and every
+hand-off check.
 
 Open:
 
-* Electrical: three pins over the 160 ps slew limit at SS, worst 240 ps at
-  `load_slew67651/A`, on a net that the router took round congestion after
-  the last repair had timed it. Three routed repairs left 2, 6 and 3 such
-  pins, and it stands in [signoff/pending](signoff/pending).
-* Not finished on S3 when the session ended: drc, clocks,
-  gatesim, mutants, routing, sdc, constrained, exceptions, goals, faults and
-  record, so `runs/signoff.csv` has no row. Earlier runs passed drc (G2)
-  and clocks (G1, 5,004 s) on layouts with the same
-  grid and flow up to the ECO stage.
-* The project's skew script reads one east port register 35.8 ps from the
-  mean, against the check's 35.5 ps window.
+* The skew script reads `u_feedthrough.east_data[57]` 35.8 ps from the mean
+  at the slow corner, against its 35.5 ps window, where the clocks check
+  reads the same layout's worst port register at 31.4 ps. The two take the
+  same registers, but the script's arrivals run about 28 ps later.
 * The bus plan fails eight registers more than 50 um from their station's
-  median, such as the feedthrough's west valid bit at 208.7 um. A fence for
-  each such station is the next step.
+  median, such as the feedthrough's west valid bit at 208.7 um. Every
+  segment has positive slack.
+* `signoff run signoff/lpu.toml --release` (run R1) was started on F7 with
+  the two rows above in the pending list; its verdict is in the table of runs.
+
+Trial T1 fences every station at its pins or its place, from the same
+netlist. Its layout reads 13.9 ps at the slow corner by the skew script,
+keeps every station member within 10 um at global route, and ends the ECO
+stage at +31.7 ps setup, against +9.2 ps on F7. It has not been through a
+whole sign-off run, so it is the next step, not the release, and its fences
+stand on the branch `station-fences`.
 
 ## Documents
 
@@ -103,7 +117,7 @@ room (the layout takes several GB), or let make create it.
 | `make bus-plan` | The bus plan from the routed layout |
 | `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC for both modes and netlist |
 | `make handoff-selftest` | Each hand-off check run on a damaged copy of its view |
-| `make signoff` | The final layout from a clean checkout, the sign-off command and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). A whole run took about 2 h 10 min after a 1 h 20 min build |
 | `make model` | The protocol models (outside CI) |
 | `make ci` | What CI runs |
 
