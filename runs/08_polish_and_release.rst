@@ -128,6 +128,16 @@ the project's scripts read:
    clk fast east edge: 725 port registers, mean 270.8 ps, worst 11.6 ps from the mean at u_feedthrough.east_data[45] (window 35.5)
    PASS: every segment of every bus has positive setup and hold slack, every station lies within 50 um of its median, and every repeater has a known origin
 
+Sign-off's electrical, slack and routing checks on T1's layout, run
+together with their own output folder, passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1503 s
+   PASS  slack        45 of 45 items passed, 1509 s
+   PASS  routing      6 of 6 items passed, 2544 s
+   figures: wire_length_um=1.8723e+06 period_ns=0.709 setup_slack_ns=0.024728 hold_slack_ns=0.006299
+
 The descriptor fences take the place of about 700 setup registers, which
 doubles the setup miss before the tree is built, and the output station at
 the east edge makes the middle-to-output hop of the read data bus about

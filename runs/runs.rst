@@ -260,12 +260,12 @@ Area is the placed standard-cell utilization of the core, macros included.
      - n/a
      - The polish stage and the release run
    * - T1
-     - F6's netlist, fences at every station
-     - final layout, own skew script and bus plan
-     - +31.7 (flow, after the ECO)
+     - F6's netlist, fences at every station, four threads
+     - GDS, own skew script and bus plan, sign-off electrical, slack and routing
+     - +24.7 (sign-off)
      - 0
-     - +6.3 (flow)
+     - +6.3 (sign-off)
      - 19,146 at global route
-     - 0 (router)
+     - routing passes (sign-off)
      - 68.9%
      - The polish stage and the release run

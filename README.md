@@ -79,8 +79,9 @@ Open:
 
 Trial T1 fences every station at its pins or its place, from the same
 netlist. Its layout reads 13.9 ps at the slow corner by the skew script,
-keeps every station member within 10 um at global route, and ends the ECO
-stage at +31.7 ps setup, against +9.2 ps on F7. It has not been through a
+passes the bus plan with every station member within its reach, and passes
+sign-off's electrical, slack (+24.7 ps setup, against +3.6 ps on F7) and
+routing checks. It has not been through a
 whole sign-off run, so it is the next step, not the release, and its fences
 stand on the branch `station-fences`.
 
