@@ -209,3 +209,21 @@ different tree that the new placement gets, has not been analysed.
 
 The bus plan in ``runs/bus_plan.rst`` is the one that this ``make signoff``
 wrote from F7.
+
+Release run R1
+--------------
+
+After S4 the two own misses were added to the pending list, under keys
+without a colon, and ``signoff run signoff/lpu.toml --release -j 6`` ran on
+F7 in the same clone with its own output folder. It took 7,126 s and
+compared the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 7126 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The command does not judge the project's own pending rows, so the skew
+script's and the bus plan's misses stay open after it.

@@ -269,3 +269,13 @@ Area is the placed standard-cell utilization of the core, macros included.
      - routing passes (sign-off)
      - 68.9%
      - The polish stage and the release run
+   * - R1
+     - layout of F7
+     - whole sign-off with --release
+     - +3.6 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 28 checks
+     - n/a
+     - The polish stage and the release run

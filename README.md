@@ -74,8 +74,11 @@ Open:
 * The bus plan fails eight registers more than 50 um from their station's
   median, such as the feedthrough's west valid bit at 208.7 um. Every
   segment has positive slack.
-* `signoff run signoff/lpu.toml --release` (run R1) was started on F7 with
-  the two rows above in the pending list; its verdict is in the table of runs.
+`signoff run signoff/lpu.toml --release` (run R1) on F7, with the two rows
+above in the pending list, gave SIGNOFF PASS with 28 checks, its record
+check among them (21 figures within their bounds of runs/signoff.csv). The
+command does not judge the project's own rows, so that verdict does not
+close them.
 
 Trial T1 fences every station at its pins or its place, from the same
 netlist. Its layout reads 13.9 ps at the slow corner by the skew script,
