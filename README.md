@@ -74,6 +74,7 @@ Open:
 * The bus plan fails eight registers more than 50 um from their station's
   median, such as the feedthrough's west valid bit at 208.7 um. Every
   segment has positive slack.
+
 `signoff run signoff/lpu.toml --release` (run R1) on F7, with the two rows
 above in the pending list, gave SIGNOFF PASS with 28 checks, its record
 check among them (21 figures within their bounds of runs/signoff.csv). The
@@ -84,9 +85,9 @@ Trial T1 fences every station at its pins or its place, from the same
 netlist. Its layout reads 13.9 ps at the slow corner by the skew script,
 passes the bus plan with every station member within its reach, and passes
 sign-off's electrical, slack (+24.7 ps setup, against +3.6 ps on F7) and
-routing checks. It has not been through a
-whole sign-off run, so it is the next step, not the release, and its fences
-stand on the branch `station-fences`.
+routing checks. It has not been through a whole sign-off run, so it is the
+next step, not the release, and its fences stand on the branch
+`station-fences`.
 
 ## Documents
 
