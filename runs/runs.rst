@@ -6,6 +6,9 @@ slow corner (setup) and the fast corner (hold) unless the row names sign-off,
 and every figure that rests on the macros' typical-only views is an estimate.
 Area is the placed standard-cell utilization of the core, macros included.
 
+Release 1.0 is the tag ``v1.0``, on commit ``41e22f8``, and its layout is
+F7's, which runs S4 and R1 judged.
+
 .. list-table::
    :header-rows: 1
 

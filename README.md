@@ -14,7 +14,7 @@ in this repository.
 
 ## Status
 
-Release 1.0 is tagged `v1.0`. The sign-off command passes the final layout:
+Release 1.0 is the tag `v1.0`, on commit `41e22f8`. The sign-off command passes the final layout:
 run S4, the whole `signoff run signoff/lpu.toml --record` that
 `make signoff` ran on the layout that it rebuilt from a clean checkout (run
 F7), gave **SIGNOFF PASS** with 27 checks and wrote
