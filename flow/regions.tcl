@@ -61,7 +61,8 @@ set station_density 0.5
 proc station_registers {pattern} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[regexp $pattern [$inst getName]] && [regexp {^SDF|^DFF} [[$inst getMaster] getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $name] && [regexp {^SDF|^DFF|^ICG} [[$inst getMaster] getName]]} {
       lappend found $inst
     }
   }
@@ -93,7 +94,7 @@ proc registers_area {registers} {
 }
 
 # Put the middle stations of the feedthrough and the attribute buses below the setup queue
-set middle_registers [station_registers {^u_feedthrough[.]middle_|^u_attr_buffer[.][a-z]+_mid_}]
+set middle_registers [station_registers {^u_feedthrough[.](u_)?middle_|^u_attr_buffer[.](u_)?([a-z]+_mid_|wcred_mid)}]
 if {[llength $middle_registers]} {
   set middle_lx [plan_x 230]
   set middle_ux [plan_x 280]
@@ -109,7 +110,7 @@ if {[llength $middle_registers]} {
 # which gates all 256 bits, became a chain of 30 to 45 buffers through them (-76 ps from group 6).
 set near_width 30.0
 foreach {name first} {near_west 0 near_east 4} {
-  set registers [station_registers "^u_attr_buffer\[.\]rdata_${name}_"]
+  set registers [station_registers "^u_attr_buffer\[.\](u_)?rdata_${name}_"]
   if {![llength $registers]} continue
   set centre [expr {([lindex $pair_x $first] + [lindex $pair_x [expr {$first + 3}]]) / 2 + $ram_width + $pin_channel / 2}]
   set depth [expr {[registers_area $registers] / $station_density / $near_width}]
@@ -119,20 +120,135 @@ foreach {name first} {near_west 0 near_east 4} {
   fence_station $name $registers $near_lx $near_ly [expr {$near_lx + $near_width}] [expr {$near_ly + $depth}]
 }
 
-# Put the east station of the feedthrough beside its output pins
-set east_registers [station_registers {^u_feedthrough[.]east_}]
-if {[llength $east_registers]} {
-  set pin_ys {}
-  foreach bterm [$block getBTerms] {
-    if {[string match ft_out_* [$bterm getName]]} {
-      set box [$bterm getBBox]
-      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# Put the descriptor stations between the pin channels of groups 2 and 3
+# The setup station is found from the inputs of the descriptor path, because its registers are the last stages
+# of a dozen delay lines and pipelines of different depths.
+proc feeding_registers {registers pattern} {
+  set nets {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend nets [$iterm getNet]
+      }
     }
   }
-  set east_ly [expr {$core_ly + floor(([tcl::mathfunc::min {*}$pin_ys] - $core_ly) / $row_height) * $row_height}]
-  set east_uy [expr {$core_ly + ceil(([tcl::mathfunc::max {*}$pin_ys] - $core_ly) / $row_height) * $row_height}]
-  set width [expr {max(4.0, [registers_area $east_registers] / $station_density / ($east_uy - $east_ly))}]
-  fence_station east $east_registers [expr {$core_ux - 1.0 - $width}] $east_ly [expr {$core_ux - 1.0}] $east_uy
+  set seen {}
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^SDF|^DFF|^ICG} [$master getName]]} {
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+          dict set found $inst 1
+        }
+      } elseif {![$master isBlock]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set path_registers [station_registers {^u_desc_path[.](out_|u_station_gate)}]
+set setup_registers [feeding_registers $path_registers {^u_setup[.]}]
+if {[llength $path_registers] && [llength $setup_registers]} {
+  set column_lx [expr {[lindex $pair_x 2] + $ram_width + $pin_channel + $fence_overhang}]
+  set column_ux [expr {[lindex $pair_x 3] + $ram_width - $fence_overhang}]
+  set column_middle [expr {$column_lx + round(($column_ux - $column_lx) / 2 / $site_width) * $site_width}]
+  set channel_middle [expr {($core_ly + $ram_height + $north_y) / 2}]
+  foreach {name registers lx ux} [list descriptor_setup $setup_registers $column_lx $column_middle \
+      descriptor_path $path_registers $column_middle $column_ux] {
+    set depth [expr {[registers_area $registers] / $station_density / ($ux - $lx)}]
+    set depth [expr {max(4, ceil($depth / $row_height)) * $row_height}]
+    set ly [expr {$core_ly + round(($channel_middle - $depth / 2 - $core_ly) / $row_height) * $row_height}]
+    fence_station $name $registers $lx $ly $ux [expr {$ly + $depth}]
+  }
+}
+
+# Put the edge stations beside their pins
+# A fence reaches halfway to the next pin on its edge, rounded to a row, so that the fences of neighbouring
+# interfaces meet without overlapping.
+proc fence_edge_station {name registers pattern side} {
+  set own {}
+  set others {}
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    if {($side eq "west") != ($x < $::core_lx)} continue
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    if {[regexp $pattern [$bterm getName]]} {
+      lappend own $y
+    } else {
+      lappend others $y
+    }
+  }
+  set low [tcl::mathfunc::min {*}$own]
+  set high [tcl::mathfunc::max {*}$own]
+  set below $::core_ly
+  set above $::core_uy
+  foreach y $others {
+    if {$y < $low} {
+      set below [expr {max($below, $y)}]
+    } elseif {$y > $high} {
+      set above [expr {min($above, $y)}]
+    }
+  }
+  set ly [expr {$::core_ly + round((($low + $below) / 2 - $::core_ly) / $::row_height) * $::row_height}]
+  set uy [expr {$::core_ly + round((($high + $above) / 2 - $::core_ly) / $::row_height) * $::row_height}]
+  set width [expr {max(4.0, [registers_area $registers] / $::station_density / ($uy - $ly))}]
+  if {$side eq "west"} {
+    fence_station $name $registers [expr {$::core_lx + 1.0}] $ly [expr {$::core_lx + 1.0 + $width}] $uy
+  } else {
+    fence_station $name $registers [expr {$::core_ux - 1.0 - $width}] $ly [expr {$::core_ux - 1.0}] $uy
+  }
+}
+
+foreach {name pattern pins side} {
+  west {^u_feedthrough[.](u_)?west_} {^ft_in_} west
+  ingress {^u_attr_buffer[.]u_write_ingress[.]} {^attr_wr_} west
+  east {^u_feedthrough[.](u_)?east_} {^ft_out_} east
+  request_east {^u_attr_buffer[.]rreq_east_} {^attr_rreq_} east
+  read_output {^u_attr_buffer[.](attr_rdata|(u_)?rdata_out_)} {^attr_rdata} east
+  fragment_output {^u_raster[.]u_frag_output[.]} {^frag_} east
+} {
+  set registers [station_registers $pattern]
+  if {[llength $registers]} {
+    fence_edge_station $name $registers $pins $side
+  }
+}
+
+# Check that no fence overlaps another or a macro
+set fence_boxes {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fence_boxes [$region getName] $box
+  }
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getName] [$inst getBBox]
+  }
+}
+foreach {name box} $fence_boxes {
+  foreach {other other_box} [concat $fence_boxes $macro_boxes] {
+    if {$other_box eq $box} continue
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "flow: $name overlaps $other"
+    }
+  }
 }
 
 # Check that the rest of the logic fits outside the fences
