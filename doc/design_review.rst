@@ -166,8 +166,8 @@ Layout review
        the clocks check failed at 42.2 ps.
      - medium
      - The script and the routed repair search each port's whole cone.
-     - Clocks check on runs G1 (27.1 ps) and S4 (31.4 ps); the skew script
-       reads 35.8 ps on F7 (open) and 13.9 ps on trial T1
+     - Clocks check on runs G1 (27.1 ps), S4 (31.4 ps) and S5 (12.7 ps); the
+       skew script reads 35.8 ps on F7 (failed) and 13.9 ps on F8 (passes)
    * - A near read station spread over the channel, and each group's read
        select, which gates its 256 bits there, became a chain of up to 45
        repair buffers (-76 ps).
@@ -195,10 +195,10 @@ Layout review
        setup's registers over 140 um, several valid bits of the read stations.
      - medium
      - The bus plan fails a member more than 50 um from its station's
-       median. Trial T1 fences every station at its pins or its place, which
-       is not yet in the released layout.
-     - Bus plan of runs G2 and F7 (fails); trial T1 (no member beyond the
-       reach at placement and global route)
+       median, and the flow fences every station at its pins or its place
+       (Design plan, Long buses).
+     - Bus plan of runs G2 and F7 (fails) and F8 (passes, every station
+       member within its reach)
    * - The feedthrough carries about 17 repeaters a bit and the read data bus
        about 50, and hold buffers were suspected.
      - low

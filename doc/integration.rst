@@ -255,10 +255,10 @@ whole die, your own grid must not run M9 straps across the block.
 
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
-drop, from its M9 straps to its cell rails, at 1.41% of the supply on VDD and
-1.08% on VSS on the final layout (run S4). That is the share of each rail's 2%
+drop, from its M9 straps to its cell rails, at 1.75% of the supply on VDD and
+1.47% on VSS on the final layout (run S5). That is the share of each rail's 2%
 budget that the block uses, so your grid, from the supply to the straps, must
-stay within 0.59 points on VDD and 0.92 points on VSS. The figures rest on the macros' power
+stay within 0.25 points on VDD and 0.53 points on VSS. The figures rest on the macros' power
 from their typical views and are estimates (section Estimates and limits).
 
 Clocks
@@ -273,19 +273,19 @@ pin, and ``clk`` and ``hclk`` carry the minimum and maximum clock tree path as
 arcs of their own.
 
 The table gives the insertion delays from ``clocks_slow.txt`` and
-``clocks_fast.txt`` of the views of the final layout (run F7); the same files come with
+``clocks_fast.txt`` of the views of the final layout (run F8); the same files come with
 every delivery. Each sink counts with the middle of its early and late
 arrival, and the figures include the 5% on-chip variation derate.
 
 ====== ========= ========== ======= ========= ========= =========
 Clock  Corner    Sinks      Count   Earliest  Mean      Latest
 ====== ========= ========== ======= ========= ========= =========
-clk    slow      registers  35,377  306.6     344.3     421.0
-clk    slow      macros     34      293.9     338.3     404.7
-clk    fast      registers  35,377  191.4     218.7     263.6
-clk    fast      macros     34      183.8     214.2     254.5
-hclk   slow      registers  115     78.9      87.0      94.9
-hclk   fast      registers  115     52.4      57.8      63.2
+clk    slow      registers  35,377  314.7     356.2     421.0
+clk    slow      macros     34      306.1     343.3     393.2
+clk    fast      registers  35,377  197.5     225.9     266.5
+clk    fast      macros     34      191.3     218.9     259.9
+hclk   slow      registers  115     73.4      80.9      88.4
+hclk   fast      registers  115     48.3      53.2      58.1
 ====== ========= ========== ======= ========= ========= =========
 
 The delays are in ps from the clock pin. Balance your tree so that the
@@ -495,12 +495,19 @@ way, with the global derates of the constraints. At each port, edge, clock and
 point, the setup and hold slacks must agree: **a model's slack may be at most
 20 ps worse than the layout's (the model more pessimistic) and at most 10 ps
 better (the model more optimistic)**, and the model must time exactly the
-ports and clocks that the layout does. On the views of the final layout the
-slow model is at most 15.9 ps more pessimistic and 7.5 ps more optimistic than
-the layout, the fast model 8.4 ps and 4.5 ps. The widest pessimistic gaps are
-the hold checks of a few inputs, where the models' writer takes a faster arc
-through a gate than OpenSTA does (27.6 against 42.3 ps through one AO32 at the
-slow corner); the widest optimistic one is the setup of ``attr_wr_beat[1]``.
+ports and clocks that the layout does. On the views of the final layout
+(run F8) the slow model is at most 17.0 ps more pessimistic and **13.8 ps more
+optimistic** than the layout, so the slow model fails this check at one
+port: the setup of ``attr_rreq_beat[1]`` against ``clk``, falling, where the
+model's slack is 761.1 ps and the layout's 747.2 ps at 80 ps and 20 fF. The
+port has over 700 ps of slack at any top, but do not take the slow model's
+setup arc of that port as exact. The models' writer sets that arc 12.7 ps
+below its own timing of the same path, before derates; the cause has not
+been found (see the run record The station fences in the release). On the
+views of F7 the slow model was at most 7.5 ps more optimistic. The fast model of F8 is at most 8.9 ps
+more pessimistic and 7.8 ps more optimistic, at the same port, and passes.
+The widest pessimistic gaps are the hold checks of a few inputs, where the
+models' writer takes a faster arc through a gate than OpenSTA does.
 
 Know these limits of the models:
 

@@ -301,6 +301,15 @@ share. M5 and M7 carry the crossings. The bus plan, taken from the routed
 database, gives each bus's length, layers, stations, repeaters and the worst
 slack of each segment.
 
+Every pipeline station of these buses is held by a fence at a density of
+0.5, so that its registers stay within 50 um of each other. The west,
+write ingress, east, read request, read output and fragment output stations
+stand beside their pins, each fence reaching halfway to the next pin of
+another interface on its edge. The descriptor setup and path stations stand
+side by side between the pin channels of groups 2 and 3, the middle
+stations below the setup queue, and each near read station at the middle
+of its four groups. A station's clock gate joins its fence.
+
 Power grid
 ~~~~~~~~~~
 

@@ -7,7 +7,8 @@ and every figure that rests on the macros' typical-only views is an estimate.
 Area is the placed standard-cell utilization of the core, macros included.
 
 Release 1.0 is the tag ``v1.0``, on commit ``41e22f8``, and its layout is
-F7's, which runs S4 and R1 judged.
+F7's, which runs S4 and R1 judged. Release 1.1 has F8's layout, with a
+fence at every station, which run S5 judged.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +283,23 @@ F7's, which runs S4 and R1 judged.
      - SIGNOFF PASS, 28 checks
      - n/a
      - The polish stage and the release run
+   * - F8
+     - T1's netlist, fences at every station, clean checkout of 3521bce, four threads
+     - GDS, project's own scripts in ``make signoff``; every stage equal to T1's
+     - +24.7 (flow check)
+     - 0
+     - +6.3 (flow check)
+     - 19,146 at global route
+     - 0 (router)
+     - 68.7%
+     - The station fences in the release
+   * - S5
+     - layout of F8
+     - whole sign-off with --record, from ``make signoff``
+     - +24.7 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 27 checks
+     - n/a
+     - The station fences in the release
