@@ -161,13 +161,16 @@ Model from the router, no derates             -118.7 ps
 Model, late derate only                       -107.7 ps
 Model, early derate only                      -101.1 ps
 Model, both derates (the hand-off view)       -90.1 ps
+Path report, ideal clocks, no derates         +256.9 ps
+Model, ideal clocks, no derates               +243.3 ps
 ============================================= ===================================
 
 The model carries both derates in full (10.96 ps from the late data and
 17.64 ps from the early clock, 5% of each), but its value without derates
 lies 12.7 ps below the same session's own path report for the same port,
 edge and slew, so the optimism comes from the model writer, not from the
-derates or the check. A four-cell copy of the path (inverter, full adder,
+derates or the check. With ideal clocks the gap stays (13.6 ps), so it lies
+in the data path from the port to the register, not in the clock latency. A four-cell copy of the path (inverter, full adder,
 two hold buffers, flop) gave a model 7 ps more pessimistic than its
 netlist, so the full adder's arc from CON to SN alone does not explain it.
 The cause inside the writer has not been found. The miss stands in the
