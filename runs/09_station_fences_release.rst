@@ -183,3 +183,26 @@ the step had not reached, ran after S5 in the same build folder and passed:
    handoff: 12028 slacks compared; the model is at most 8.9 ps more pessimistic than the layout (ahb_hsel hold fall against hclk at 80 ps and 20 fF)
    handoff: and at most 7.8 ps more optimistic (attr_rreq_beat[1] setup fall against clk at 80 ps and 20 fF)
    PASS: lpu_fast.lib agrees with the layout at every port, at most 20 ps more pessimistic and 10 ps more optimistic
+
+Release run R2
+--------------
+
+After S5 the pending list took the hand-off row in place of the two rows
+that F8 closes, and ``signoff run signoff/lpu.toml --release -j 8`` ran on
+F8 in the same clone with its own output folder. It took 7,571 s and
+compared the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 2868 s
+   PASS  ir           2 of 2 items passed, 4633 s
+   PASS  drc          3 of 3 items passed, 5016 s
+   PASS  clocks       16 of 16 items passed, 7391 s
+   PASS  routing      6 of 6 items passed, 7571 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lpu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The command does not judge the project's own pending rows, so the hand-off
+row stays open after it.
+

@@ -7,8 +7,9 @@ and every figure that rests on the macros' typical-only views is an estimate.
 Area is the placed standard-cell utilization of the core, macros included.
 
 Release 1.0 is the tag ``v1.0``, on commit ``41e22f8``, and its layout is
-F7's, which runs S4 and R1 judged. Release 1.1 has F8's layout, with a
-fence at every station, which run S5 judged.
+F7's, which runs S4 and R1 judged. Release 1.1 is the tag ``v1.1``, and
+its layout is F8's, with a fence at every station, which runs S5 and R2
+judged.
 
 .. list-table::
    :header-rows: 1
@@ -301,5 +302,15 @@ fence at every station, which run S5 judged.
      - +6.3 (sign-off)
      - n/a
      - SIGNOFF PASS, 27 checks
+     - n/a
+     - The station fences in the release
+   * - R2
+     - layout of F8
+     - whole sign-off with --release
+     - +24.7 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 28 checks
      - n/a
      - The station fences in the release
