@@ -7,7 +7,7 @@ and every figure that rests on the macros' typical-only views is an estimate.
 Area is the placed standard-cell utilization of the core, macros included.
 
 Release 1.0 is the tag ``v1.0``, on commit ``41e22f8``, and its layout is
-F7's, which runs S4 and R1 judged. Release 1.1 is the tag ``v1.1``, and
+F7's, which runs S4 and R1 judged. Release 1.1 is the tag ``v1.1``, on commit ``5479e9e``, and
 its layout is F8's, with a fence at every station, which runs S5 and R2
 judged.
 

@@ -14,7 +14,7 @@ in this repository.
 
 ## Status
 
-Release 1.1 is the tag `v1.1`. The sign-off command
+Release 1.1 is the tag `v1.1`, on commit `5479e9e`. The sign-off command
 passes the final layout: run S5, the whole `signoff run signoff/lpu.toml
 --record` that `make signoff` ran on the layout that it rebuilt from a clean
 checkout of commit `3521bce` (run F8), gave **SIGNOFF PASS** with 27 checks
