@@ -87,3 +87,124 @@ progress "wrote clocks_$corner.txt"
 unset_case_analysis [get_ports {scan_en test_mode}]
 write_timing_model -library_name lpu_$corner -corner $corner $out/lpu_$corner.lib
 progress "wrote lpu_$corner.lib"
+
+# Find the cells with an arc from one output to another
+# The router's model writer leaves the late side of such an arc (CON to SN of the full and half adders) out of its
+# setup arcs, so a port whose setup path passes one came out up to 14 ps optimistic on F8. The setup tables of these
+# ports are raised below by the time that the arcs add to the port's paths in this session.
+set chained {}
+foreach cell [get_lib_cells */*] {
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    set to [$arc_set to]
+    if {$from eq "NULL" || $to eq "NULL"} continue
+    if {[get_property [get_lib_pins [get_full_name $cell]/[$from name]] direction] eq "output"} {
+      dict set chained [get_name $cell] [list [$from name] [$to name]]
+    }
+  }
+}
+set instances {}
+dict for {master pins} $chained {
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $master"] {
+    lappend instances [list $inst {*}$pins]
+  }
+}
+progress "found [llength $instances] cells with an arc between two outputs"
+
+# Time every data port against each clock, with and without these arcs
+proc port_setup_slacks {inputs outputs} {
+  set slacks {}
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    foreach slew {0 40 80 160} {
+      set_input_transition $slew [all_inputs]
+      foreach port [concat $inputs $outputs] {
+        foreach edge {rise fall} {
+          dict set slacks [list [get_full_name $port] [get_name $clock] $edge $slew] \
+            [get_property $port slack_max_$edge]
+        }
+      }
+    }
+    unset_input_delay -clock $clock $inputs
+    unset_output_delay -clock $clock $outputs
+  }
+  return $slacks
+}
+
+set clock_sources {}
+set groups {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+  lappend groups -group $clock
+}
+set inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in $clock_sources} continue
+  set port
+}]
+set input_names [lmap port $inputs {get_full_name $port}]
+set outputs [all_outputs]
+set_clock_groups -asynchronous -name model_ports {*}$groups
+set with_arcs [port_setup_slacks $inputs $outputs]
+foreach entry $instances {
+  lassign $entry inst from to
+  set_disable_timing $inst -from $from -to $to
+}
+set without_arcs [port_setup_slacks $inputs $outputs]
+progress "timed the ports with and without these arcs"
+
+# Keep the largest loss of each port, clock and edge over the slews
+set losses {}
+dict for {key slack} $with_arcs {
+  set other [dict get $without_arcs $key]
+  if {![string is double -strict $slack] || ![string is double -strict $other] || abs($slack) > 1e20
+      || abs($other) > 1e20} continue
+  set loss [expr {$other - $slack}]
+  set target [lrange $key 0 2]
+  if {$loss > 0.05 && (![dict exists $losses $target] || $loss > [dict get $losses $target])} {
+    dict set losses $target $loss
+  }
+}
+
+# Raise the setup tables of the inputs that lose time to these arcs
+# An output would need its clock-to-output arc raised, which this step does not do, so it stops instead.
+set file [open $out/lpu_$corner.lib]
+set library [read $file]
+close $file
+dict for {target loss} $losses {
+  lassign $target port clock edge
+  if {$port ni $input_names} {
+    puts "Error: the model misses [format %.1f $loss] ps of the $edge clock-to-output delay of $port from $clock"
+    exit 1
+  }
+  set pin_start [string first "    pin(\"$port\") \{" $library]
+  set pin_end [string first "\n    \}\n" $library $pin_start]
+  if {$pin_start < 0 || $pin_end < 0} {
+    puts "Error: lpu_$corner.lib has no pin $port"
+    exit 1
+  }
+  set block [string range $library $pin_start $pin_end]
+  set group [string first "related_pin : \"$clock\";\n        timing_type : setup_" $block]
+  set table [string first "${edge}_constraint(" $block $group]
+  set next_group [string first "timing()" $block $group]
+  set first [string first "values(" $block $table]
+  set last [string first ");" $block $first]
+  if {$group < 0 || $table < 0 || ($next_group >= 0 && $next_group < $table) || $first < 0 || $last < 0} {
+    puts "Error: lpu_$corner.lib has no $edge setup table of $port against $clock"
+    exit 1
+  }
+  foreach number [lreverse [regexp -all -inline -indices -start $first {\-?\d+(?:\.\d+)?} \
+      [string range $block 0 $last]]] {
+    lassign $number from to
+    set value [string range $block $from $to]
+    set block [string replace $block $from $to [format %.2f [expr {$value + $loss}]]]
+  }
+  set library [string replace $library $pin_start $pin_end $block]
+  puts [format "handoff: raised the %s setup table of %s against %s by %.2f ps" $edge $port $clock $loss]
+}
+set file [open $out/lpu_$corner.lib w]
+puts -nonewline $file $library
+close $file
+progress "wrote lpu_$corner.lib with [dict size $losses] setup tables raised"
