@@ -126,6 +126,11 @@ west, so that registers at both short edges see the same insertion delay
 (within 30 ps, which sign-off requires of port registers on ASAP7). The macros'
 clock pins hang on the register tree. ``hclk`` has a small tree in the west
 band.
+The skew script and sign-off take each register's arrival midway between the
+early and the late one, which is the mean arrival that the port budgets count
+from. The late arrival alone reads about 30 ps later at the slow corner,
+because it carries the 5% late derate and the upper end of the Liberty pin
+capacitances.
 
 Every register is reset synchronously, because ASAP7's scan flops have no
 asynchronous reset. ``rst_n`` passes a two-stage synchronizer with

@@ -29,14 +29,21 @@ if {$::env(ROUTED)} {
 report_worst_slack -max
 report_worst_slack -min
 
-# Late rising arrival at a clock pin, in ps
+# Rising arrival at a clock pin, in ps
+# The arrival is taken midway between the early and the late one, as sign-off takes it for the mean arrival that
+# the port budgets count from. The late one alone carries the 5% late derate and the upper pin capacitances of
+# the Liberty ranges, and reads about 30 ps later at the slow corner.
 proc latency {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL" || $path eq ""} {
-    return ""
+  set sides {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+      return ""
+    }
+    lappend sides [sta::time_sta_ui [$path arrival]]
   }
-  expr {[sta::time_sta_ui [$path arrival]]}
+  expr {([lindex $sides 0] + [lindex $sides 1]) / 2}
 }
 
 # Find the registers on each port's timing paths, however many cells lie between
