@@ -18,22 +18,22 @@ PNR_2_place = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 PNR_3_cts = $(PNR_DIR)/2_place.odb flow/cts.tcl
 PNR_4_groute = $(PNR_DIR)/3_cts.odb flow/groute.tcl
 PNR_5_route = $(PNR_DIR)/4_groute.odb flow/route.tcl
-PNR_6_eco = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/eco.tcl flow/port_clocks.tcl
-PNR_6_touchup = $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.rcx.spef flow/touchup.tcl
-PNR_6_retouch = $(PNR_DIR)/6_touchup.odb $(PNR_DIR)/6_touchup.rcx.spef flow/retouch.tcl flow/touchup.tcl
-PNR_6_polish = $(PNR_DIR)/6_retouch.odb flow/polish.tcl
-PNR_6_final = $(PNR_DIR)/6_polish.odb flow/final.tcl
+PNR_6_repair = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/repair.tcl flow/port_clocks.tcl
+PNR_6_detour = $(PNR_DIR)/6_repair.odb $(PNR_DIR)/6_repair.rcx.spef flow/detour.tcl
+PNR_6_detour2 = $(PNR_DIR)/6_detour.odb $(PNR_DIR)/6_detour.rcx.spef flow/detour2.tcl flow/detour.tcl
+PNR_6_upsize = $(PNR_DIR)/6_detour2.odb flow/upsize.tcl
+PNR_6_final = $(PNR_DIR)/6_upsize.odb flow/final.tcl
 
-.PHONY: floorplan place cts groute route eco touchup retouch polish final pnr FORCE
+.PHONY: floorplan place cts groute route repair detour detour2 upsize final pnr FORCE
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
 groute: $(PNR_DIR)/4_groute.odb
 route: $(PNR_DIR)/5_route.odb
-eco: $(PNR_DIR)/6_eco.odb
-touchup: $(PNR_DIR)/6_touchup.odb
-retouch: $(PNR_DIR)/6_retouch.odb
-polish: $(PNR_DIR)/6_polish.odb
+repair: $(PNR_DIR)/6_repair.odb
+detour: $(PNR_DIR)/6_detour.odb
+detour2: $(PNR_DIR)/6_detour2.odb
+upsize: $(PNR_DIR)/6_upsize.odb
 final: $(PNR_DIR)/6_final.odb
 pnr: $(PNR_DIR)/6_final.gds
 
@@ -54,11 +54,11 @@ $(PNR_DIR)/2_place.md5: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_cts.md5: $(PNR_DIR)/2_place.odb
 $(PNR_DIR)/4_groute.md5: $(PNR_DIR)/3_cts.odb
 $(PNR_DIR)/5_route.md5: $(PNR_DIR)/4_groute.odb
-$(PNR_DIR)/6_eco.md5: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef
-$(PNR_DIR)/6_touchup.md5: $(PNR_DIR)/6_eco.odb $(PNR_DIR)/6_eco.rcx.spef
-$(PNR_DIR)/6_retouch.md5: $(PNR_DIR)/6_touchup.odb $(PNR_DIR)/6_touchup.rcx.spef
-$(PNR_DIR)/6_polish.md5: $(PNR_DIR)/6_retouch.odb
-$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_polish.odb
+$(PNR_DIR)/6_repair.md5: $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef
+$(PNR_DIR)/6_detour.md5: $(PNR_DIR)/6_repair.odb $(PNR_DIR)/6_repair.rcx.spef
+$(PNR_DIR)/6_detour2.md5: $(PNR_DIR)/6_detour.odb $(PNR_DIR)/6_detour.rcx.spef
+$(PNR_DIR)/6_upsize.md5: $(PNR_DIR)/6_detour2.odb
+$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_upsize.odb
 
 # Extract a routed stage with the open extractor for the repair after it
 OPENROAD ?= openroad
@@ -111,7 +111,7 @@ pnr-image:
 # Flow check on the routed layout, for CI
 # Slack and router violations may miss only where signoff/pending lists them under flow_setup_slack,
 # flow_hold_slack or flow_router_violations.
-FLOW_CHECK_STAGE ?= 6_polish
+FLOW_CHECK_STAGE ?= 6_upsize
 FLOW_CHECK_DRC ?= $(PNR_DIR)/$(FLOW_CHECK_STAGE).drc.rpt
 .PHONY: flow-check
 FLOW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_DIR)/$(FLOW_CHECK_STAGE).def) \

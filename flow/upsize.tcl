@@ -1,14 +1,14 @@
 # Last slew repair on the extracted routed layout, by driver size alone
 
-# The touch-ups repair slew by inserting buffers, whose new nets the router can take round congestion: on run S3
+# The detour repairs mend slew by inserting buffers, whose new nets the router can take round congestion: on run S3
 # a 17.7 um hop between two repair buffers came out as 166.7 um of wire (241 ps at the buffer's input). This stage
 # adds no net. It extracts the layout with all its wires, gives each driver of a pin over the slew or capacitance
 # limit the smallest stronger master of its kind that meets the limits on the wires as they are, legalizes, and
 # routes again only the nets of the cells that changed or moved. It repeats on the new routes up to three times.
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 6_retouch 1
-run_hook polish
+load_stage 6_detour2 1
+run_hook upsize
 
 set tech [[ord::get_db] getTech]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
@@ -24,7 +24,7 @@ set ladders {
 
 # Pins over the slow corner's slew or capacitance limit, on the wires as extracted
 proc limit_violators {} {
-  set file $::env(PNR_DIR)/6_polish.limits.rpt
+  set file $::env(PNR_DIR)/6_upsize.limits.rpt
   report_check_types -max_slew -max_capacitance -violators -corner slow > $file
   set handle [open $file]
   set pins {}
@@ -104,7 +104,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   set pins [limit_violators]
-  puts "flow: polish round $round, [llength $pins] pins over the slew or capacitance limit: $pins"
+  puts "flow: upsize round $round, [llength $pins] pins over the slew or capacitance limit: $pins"
   if {[llength $pins] == 0} {
     break
   }
@@ -146,20 +146,20 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(PNR_DIR)/6_polish.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  reroute_violations $::env(PNR_DIR)/6_polish.drc.rpt
+  detailed_route -output_drc $::env(PNR_DIR)/6_upsize.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  reroute_violations $::env(PNR_DIR)/6_upsize.drc.rpt
 }
-if {![file exists $::env(PNR_DIR)/6_polish.drc.rpt]} {
-  detailed_route -output_drc $::env(PNR_DIR)/6_polish.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+if {![file exists $::env(PNR_DIR)/6_upsize.drc.rpt]} {
+  detailed_route -output_drc $::env(PNR_DIR)/6_upsize.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 check_placement
-save_stage 6_polish
+save_stage 6_upsize
 
 # Report what is left on the stage's own extraction
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-puts "flow: [llength [limit_violators]] pins over the slew or capacitance limit after the polish"
+puts "flow: [llength [limit_violators]] pins over the slew or capacitance limit after the upsizing"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/6_polish.timing.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 >> $::env(PNR_DIR)/6_polish.timing.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/6_upsize.timing.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $::env(PNR_DIR)/6_upsize.timing.rpt
