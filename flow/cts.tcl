@@ -6,24 +6,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 run_hook cts
 
-# Detach the macros' clock pins
-# Left on the clock nets, the builder gives the macros a tree of their own that is far earlier than the registers',
-# so they are joined to the register tree once it stands.
+# Detach the macros' clock gates
+# Each macro pin hangs on a clock gate of its own. Left on the clock nets, the builder gives the gates a tree of
+# their own that is far earlier than the registers', so they are joined to the register tree once it stands.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin {clk rclk wclk} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
-    set port [clock_port $iterm]
-    if {[[$iterm getNet] getName] ne $port} {
-      error "flow: [$inst getName]/$pin is not on the $port port's own net"
+    set driver [net_driver [$iterm getNet]]
+    set gate [expr {[lindex $driver 0] eq "pin" ? [[lindex $driver 1] getInst] : ""}]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [[$iterm getNet] getITerms]] != 2} {
+      error "flow: [$inst getName]/$pin is not driven by a clock gate of its own"
     }
-    lappend macro_clocks [list $inst $pin $port]
-    $iterm disconnect
+    set gate_clock [$gate findITerm CLK]
+    set port [clock_port $gate_clock]
+    if {[[$gate_clock getNet] getName] ne $port} {
+      error "flow: the clock gate of [$inst getName]/$pin is not on the $port port's own net"
+    }
+    lappend macro_clocks [list $inst $pin $port $gate]
+    $gate_clock disconnect
   }
 }
-puts "flow: [llength $macro_clocks] macro clock pins detached"
+puts "flow: [llength $macro_clocks] macro clock gates detached"
 
 # Build both trees from their ports
 # The builder balances the branches behind the clock gates against the free ones. From the clk pin at the middle
@@ -70,15 +76,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each macro clock pin a leaf buffer of its own, fed from one level above the nearest leaf of its clock
-# The macro's edge then comes about one buffer ahead of the registers'. The macros' inputs need 50 ps of hold,
-# which the earlier edge covers for the most part, and their setup and read paths have the time to spare. The new
-# leaf is a strong buffer beside the one that drives its feed, so that the long wire to the macro hangs on its own
-# output and does not slow the feed's edge at the other leaves.
+# Give each macro clock gate a leaf buffer, fed from two levels above the nearest leaf of its clock
+# The gate and buffer stand in for one level of the register tree, so that the macro's edge comes about one buffer
+# ahead of the registers'. The macros' inputs need 50 ps of hold, which the earlier edge covers for the most part,
+# and their setup and read paths have the time to spare. The gate and buffer sit beside the feed's driver, and the
+# long wire to the macro hangs on the strong buffer's output, so that it does not slow the feed's edge.
 set macro_clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 foreach entry $macro_clocks {
-  lassign $entry inst pin port
+  lassign $entry inst pin port gate
   set box [[$inst findITerm $pin] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
@@ -92,22 +98,29 @@ foreach entry $macro_clocks {
       set best $buffer
     }
   }
-  set leaf [odb::dbInst_create $block $macro_clock_master macro_clock_buffer$count]
-  set net [odb::dbNet_create $block macro_clock$count]
-  $net setSigType CLOCK
   set input [[$best findITerm A] getNet]
   set neighbour $best
-  set driver [net_driver $input]
-  if {[lindex $driver 0] eq "pin"} {
+  foreach level {1 2} {
+    set driver [net_driver $input]
+    if {[lindex $driver 0] ne "pin"} break
     set neighbour [[lindex $driver 1] getInst]
     set input [[$neighbour findITerm A] getNet]
   }
-  [$leaf findITerm A] connect $input
+  set leaf [odb::dbInst_create $block $macro_clock_master macro_clock_buffer$count]
+  set macro_net [[$inst findITerm $pin] getNet]
+  set net [odb::dbNet_create $block macro_clock$count]
+  $net setSigType CLOCK
+  $macro_net setSigType CLOCK
+  [$gate findITerm CLK] connect $input
+  [$inst findITerm $pin] disconnect
+  [$leaf findITerm A] connect $macro_net
   [$leaf findITerm Y] connect $net
   [$inst findITerm $pin] connect $net
+  $gate setLocation {*}[$neighbour getLocation]
+  $gate setPlacementStatus PLACED
   $leaf setLocation {*}[$neighbour getLocation]
   $leaf setPlacementStatus PLACED
-  puts [format "flow: %s/%s beside %s, %.1f um away" [$inst getName] $pin [$best getName] $best_distance]
+  puts [format "flow: %s/%s gated beside %s, %.1f um from %s" [$inst getName] $pin [$neighbour getName] $best_distance [$best getName]]
   incr count
 }
 detailed_placement

@@ -63,12 +63,13 @@ module lpu_attr_group (
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     lpu_sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (macro_ce),
-      .we    (drain),
-      .addr  (macro_addr),
-      .wdata (entry_data[0][64*macro +: 64]),
-      .rdata (macro_rdata[64*macro +: 64])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (macro_ce),
+      .we      (drain),
+      .addr    (macro_addr),
+      .wdata   (entry_data[0][64*macro +: 64]),
+      .rdata   (macro_rdata[64*macro +: 64])
     );
   end
 

@@ -10,6 +10,9 @@ module lpu_divider #(
   localparam int STAGES = RADIX4 ? (QUOTIENT_WIDTH + 1) / 2 : QUOTIENT_WIDTH
 ) (
   input  logic                                     clk,
+  input  logic                                     rst,
+  input  logic                                     scan_en,
+  input  logic [STAGES-1:0]                        stage_enable,
   input  logic [NUMERATOR_WIDTH-1:0]               numerator,
   input  logic [STAGES-1:0][DIVISOR_WIDTH-1:0]     divisor,
   input  logic [STAGES-1:1][DIVISOR_WIDTH+1:0]     triple,
@@ -88,6 +91,16 @@ module lpu_divider #(
     logic [BITS-1:0]          digit;
 
     logic [TAKEN_OUT-1:0]     quotient_q;
+    logic                     stage_clk;
+
+    // Gate the stage by its valid
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
 
     // Take the previous stage
     assign divisor_in = divisor[s];
@@ -160,13 +173,13 @@ module lpu_divider #(
     if (s < STAGES - 1) begin : carry_register
       logic [REMAINDER_OUT-1:0] remainder_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         remainder_q <= remainder_next;
       end
     end
 
     if (s == 0) begin : first_quotient
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         quotient_q <= inverted(s) ? ~digit : digit;
       end
     end else begin : later_quotient
@@ -174,7 +187,7 @@ module lpu_divider #(
 
       assign quotient_in = inverted(s - 1) ? ~stage[s-1].quotient_q : stage[s-1].quotient_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         quotient_q <= inverted(s) ? ~{quotient_in, digit} : {quotient_in, digit};
       end
     end
@@ -182,7 +195,7 @@ module lpu_divider #(
     if (PENDING_OUT > 0) begin : pending_register
       logic [PENDING_OUT-1:0] pending_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         pending_q <= inverted(s) ? ~pending_in[PENDING_OUT-1:0] : pending_in[PENDING_OUT-1:0];
       end
     end
@@ -211,7 +224,7 @@ module lpu_divider #(
       assign exact = shifted == '0 || shifted == single;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage[LAST].stage_clk) begin
       inexact <= !exact;
     end
   end else begin : no_inexact

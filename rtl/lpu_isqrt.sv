@@ -1,9 +1,13 @@
 // Pipelined integer square root
 
 module lpu_isqrt #(
-  parameter int ROOT_WIDTH = 25
+  parameter int ROOT_WIDTH = 25,
+  localparam int STAGES = (ROOT_WIDTH - 1) / 2
 ) (
   input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    scan_en,
+  input  logic [STAGES-1:0]       stage_enable,
   input  logic [2*ROOT_WIDTH-1:0] radicand,
   output logic [ROOT_WIDTH-1:0]   root
 );
@@ -13,7 +17,6 @@ module lpu_isqrt #(
   // remainder and T = 3q + 1, so that the radix-4 trial values 8q + 1, 16q + 4 and 24q + 9 are all plain
   // shifts of registers. T - 1 and T + 1 are kept beside T, which makes the next T and its neighbours a
   // choice of these words with two new low bits, with no carry.
-  localparam int STAGES = (ROOT_WIDTH - 1) / 2;
   localparam int RADICAND_WIDTH = 2 * ROOT_WIDTH;
 
   // Root and radicand bits pass through alternate stages as their complement, with the last stage true, so
@@ -41,6 +44,16 @@ module lpu_isqrt #(
     logic [ROOT_IN+2:0]    remainder_next;
 
     logic [ROOT_OUT-1:0]   root_q;
+    logic                  stage_clk;
+
+    // Gate the stage by its valid
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
 
     // Take a radix-2 step on the top two radicand bits
     if (s == 0) begin : first
@@ -82,7 +95,7 @@ module lpu_isqrt #(
     end
 
     // Register the stage
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       root_q <= inverted(s) ? ~{root_in, digit} : {root_in, digit};
     end
 
@@ -112,7 +125,7 @@ module lpu_isqrt #(
         endcase
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         remainder_q <= remainder_next;
         triple_q <= triple_next;
         pending_q <= inverted(s) ? ~pending_in[PENDING_OUT-1:0] : pending_in[PENDING_OUT-1:0];
@@ -146,7 +159,7 @@ module lpu_isqrt #(
           endcase
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk) begin
           triple_less_q <= less_next;
           triple_more_q <= more_next;
         end

@@ -97,15 +97,16 @@ module lpu_line_state #(
 
   // Write the table on hclk and read it on clk
   lpu_regfile_64x64 u_table (
-    .wclk  (hclk),
-    .wen   (table_wen),
-    .waddr (table_waddr),
-    .wdata (table_wdata),
-    .wmask (table_wmask),
-    .rclk  (clk),
-    .ren   (table_ren),
-    .raddr (table_raddr),
-    .rdata (rd_data)
+    .scan_en (scan_en),
+    .wclk    (hclk),
+    .wen     (table_wen),
+    .waddr   (table_waddr),
+    .wdata   (table_wdata),
+    .wmask   (table_wmask),
+    .rclk    (clk),
+    .ren     (table_ren),
+    .raddr   (table_raddr),
+    .rdata   (rd_data)
   );
 
 endmodule

@@ -132,50 +132,68 @@ module lpu_setup
     end
   end
 
+  // Enable each stage's registers by the valid of the primitive that enters it
+  logic [OUTPUT:1] stage_enable;
+
+  assign stage_enable = {valid_q[OUTPUT-1:1], prim_valid};
+
+  // Delay the tags
   lpu_setup_delay #(
     .WIDTH ($bits(tag_t)),
     .DEPTH (DIVIDE)
   ) u_tag_divide (
-    .clk (clk),
-    .in  (prim_tag),
-    .out (tag_divide)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[DIVIDE:1]),
+    .in           (prim_tag),
+    .out          (tag_divide)
   );
 
   lpu_setup_delay #(
     .WIDTH ($bits(tag_t)),
     .DEPTH (UNION - 1 - DIVIDE)
   ) u_tag_union (
-    .clk (clk),
-    .in  (tag_divide),
-    .out (tag_union)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[UNION-1:DIVIDE+1]),
+    .in           (tag_divide),
+    .out          (tag_union)
   );
 
   lpu_setup_delay #(
     .WIDTH ($bits(tag_t)),
     .DEPTH (SIGN - UNION + 1)
   ) u_tag_sign (
-    .clk (clk),
-    .in  (tag_union),
-    .out (tag_sign)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[SIGN:UNION]),
+    .in           (tag_union),
+    .out          (tag_sign)
   );
 
   lpu_setup_delay #(
     .WIDTH ($bits(tag_t)),
     .DEPTH (OUTPUT - SIGN)
   ) u_tag_late (
-    .clk (clk),
-    .in  (tag_sign),
-    .out (tag_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[OUTPUT:SIGN+1]),
+    .in           (tag_sign),
+    .out          (tag_late)
   );
 
-  lpu_setup_delay #(
-    .WIDTH (1),
-    .DEPTH (UNION - 1)
-  ) u_restart (
-    .clk (clk),
-    .in  (prim_restart),
-    .out (restart_union)
-  );
+  // Keep the restart flag on the free clock, with the carried stipple phase that it clears
+  logic [UNION-1:1] restart_q;
+
+  always_ff @(posedge clk) begin
+    restart_q <= {restart_q[UNION-2:1], prim_restart};
+  end
+
+  assign restart_union = restart_q[UNION-1];
 
   // Set up the line front end
   logic [23:0] length_x;
@@ -203,6 +221,9 @@ module lpu_setup
 
   lpu_setup_line u_line (
     .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stage_enable   (stage_enable[UNION-1:1]),
     .x0             (vertex0_x),
     .y0             (vertex0_y),
     .z0             (vertex0_z),
@@ -249,20 +270,23 @@ module lpu_setup
   logic [23:0] point_z;
 
   lpu_setup_point u_point (
-    .clk       (clk),
-    .x         (vertex1_x),
-    .y         (vertex1_y),
-    .z         (vertex1_z),
-    .size      (vertex1_size),
-    .sprite    (prim_state.sprite_enable),
-    .size_late (point_size),
-    .c_first   (point_c_first),
-    .count_x   (point_count_x),
-    .r_first   (point_r_first),
-    .count_y   (point_count_y),
-    .off_x     (point_off_x),
-    .off_y     (point_off_y),
-    .z_late    (point_z)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[UNION-1:1]),
+    .x            (vertex1_x),
+    .y            (vertex1_y),
+    .z            (vertex1_z),
+    .size         (vertex1_size),
+    .sprite       (prim_state.sprite_enable),
+    .size_late    (point_size),
+    .c_first      (point_c_first),
+    .count_x      (point_count_x),
+    .r_first      (point_r_first),
+    .count_y      (point_count_y),
+    .off_x        (point_off_x),
+    .off_y        (point_off_y),
+    .z_late       (point_z)
   );
 
   // Hold the fields that wait for the late results
@@ -317,18 +341,24 @@ module lpu_setup
     .WIDTH ($bits(union_t)),
     .DEPTH (PRODUCT - UNION + 1)
   ) u_union_early (
-    .clk (clk),
-    .in  (union_next),
-    .out (union_middle)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[PRODUCT:UNION]),
+    .in           (union_next),
+    .out          (union_middle)
   );
 
   lpu_setup_delay #(
     .WIDTH ($bits(union_t)),
     .DEPTH (OUTPUT - PRODUCT)
   ) u_union_late (
-    .clk (clk),
-    .in  (union_middle),
-    .out (union_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[OUTPUT:PRODUCT+1]),
+    .in           (union_middle),
+    .out          (union_late)
   );
 
   // Carry the stipple phase
@@ -344,6 +374,7 @@ module lpu_setup
   ) u_stipple (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .in_valid    (valid_q[UNION-1]),
     .in_line     (tag_union.line),
     .in_restart  (restart_union),
@@ -364,18 +395,24 @@ module lpu_setup
   logic [24:0] length;
 
   lpu_setup_square u_square (
-    .clk (clk),
-    .a   (length_x),
-    .b   (length_y),
-    .sum (length_square)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[DIVIDE+1:DIVIDE]),
+    .a            (length_x),
+    .b            (length_y),
+    .sum          (length_square)
   );
 
   lpu_isqrt #(
     .ROOT_WIDTH (25)
   ) u_isqrt (
-    .clk      (clk),
-    .radicand ({1'b0, length_square}),
-    .root     (length)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[NORMAL:DIVIDE+2]),
+    .radicand     ({1'b0, length_square}),
+    .root         (length)
   );
 
   // Share the divisor pipeline of the slope and the depth step
@@ -399,6 +436,9 @@ module lpu_setup
     .STAGES (DIVIDE_STAGES)
   ) u_divisor (
     .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stage_enable   (stage_enable[SIGN-1:DIVIDE+1]),
     .divisor        (divisor),
     .divisor_stages (divisor_stages),
     .triple_stages  (triple_stages)
@@ -415,12 +455,15 @@ module lpu_setup
     .QUOTIENT_WIDTH  (14),
     .RADIX4          (1'b0)
   ) u_slope_divider (
-    .clk       (clk),
-    .numerator (minor_length),
-    .divisor   (divisor_stages),
-    .triple    ('0),
-    .quotient  (slope_quotient),
-    .inexact   (slope_inexact)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[SIGN:DIVIDE+1]),
+    .numerator    (minor_length),
+    .divisor      (divisor_stages),
+    .triple       ('0),
+    .quotient     (slope_quotient),
+    .inexact      (slope_inexact)
   );
 
   // Divide for the depth step, |dz| * 1024 / |dM|, or the sprite reciprocal
@@ -434,12 +477,15 @@ module lpu_setup
     .QUOTIENT_WIDTH  (27),
     .RADIX4          (1'b1)
   ) u_depth_divider (
-    .clk       (clk),
-    .numerator (depth_numerator),
-    .divisor   (divisor_stages),
-    .triple    (triple_stages),
-    .quotient  (depth_quotient),
-    .inexact   (depth_inexact)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[SIGN:DIVIDE+1]),
+    .numerator    (depth_numerator),
+    .divisor      (divisor_stages),
+    .triple       (triple_stages),
+    .quotient     (depth_quotient),
+    .inexact      (depth_inexact)
   );
 
   // Divide for the normal, |dM| * 1024 / L, which stays below 2048 since L >= |dM|
@@ -454,6 +500,9 @@ module lpu_setup
     .STAGES (NORMAL_STAGES)
   ) u_length (
     .clk            (clk),
+    .rst            (rst),
+    .scan_en        (scan_en),
+    .stage_enable   (stage_enable[OUTPUT-1:NORMAL+1]),
     .divisor        (length),
     .divisor_stages (length_stages),
     .triple_stages  (length_triple_stages)
@@ -467,12 +516,15 @@ module lpu_setup
     .RADIX4          (1'b1),
     .INEXACT_FLAG    (1'b0)
   ) u_normal_divider (
-    .clk       (clk),
-    .numerator (divisor_stages[NORMAL-DIVIDE]),
-    .divisor   (length_stages),
-    .triple    (length_triple_stages),
-    .quotient  (normal_quotient),
-    .inexact   ()
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[OUTPUT:NORMAL+1]),
+    .numerator    (divisor_stages[NORMAL-DIVIDE]),
+    .divisor      (length_stages),
+    .triple       (length_triple_stages),
+    .quotient     (normal_quotient),
+    .inexact      ()
   );
 
   logic [3:0] sign_late;
@@ -481,9 +533,12 @@ module lpu_setup
     .WIDTH (4),
     .DEPTH (SIGN - DIVIDE)
   ) u_sign_delay (
-    .clk (clk),
-    .in  ({minor_negative, depth_negative, depth_overflow, point_size[0]}),
-    .out (sign_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[SIGN:DIVIDE+1]),
+    .in           ({minor_negative, depth_negative, depth_overflow, point_size[0]}),
+    .out          (sign_late)
   );
 
   // Apply the signs, rounding toward minus infinity, and the saturations
@@ -508,10 +563,19 @@ module lpu_setup
     end
   end
 
+  logic        step_clk;
   logic [14:0] slope_q;
   logic [28:0] depth_value_q;
 
-  always_ff @(posedge clk) begin
+  lpu_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (stage_enable[PRODUCT]),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gclk        (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     slope_q <= slope_value;
     depth_value_q <= depth_value;
   end
@@ -531,18 +595,24 @@ module lpu_setup
     .WIDTH (24),
     .DEPTH (PRODUCT - DIVIDE)
   ) u_minor_start_delay (
-    .clk (clk),
-    .in  (minor_start),
-    .out (minor_start_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[PRODUCT:DIVIDE+1]),
+    .in           (minor_start),
+    .out          (minor_start_late)
   );
 
   lpu_setup_delay #(
     .WIDTH (24),
     .DEPTH (PRODUCT)
   ) u_depth_start_delay (
-    .clk (clk),
-    .in  (vertex0_z),
-    .out (depth_start_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[PRODUCT:1]),
+    .in           (vertex0_z),
+    .out          (depth_start_late)
   );
 
   lpu_setup_multiplier #(
@@ -551,11 +621,14 @@ module lpu_setup
     .WIDTH       (37),
     .TREE_STAGES (OUTPUT - PRODUCT - 1)
   ) u_minor_multiplier (
-    .clk     (clk),
-    .a       (offset_late),
-    .b       (slope_q),
-    .addend  ({minor_start_late, 13'd0}),
-    .product (minor_product)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[OUTPUT:PRODUCT+1]),
+    .a            (offset_late),
+    .b            (slope_q),
+    .addend       ({minor_start_late, 13'd0}),
+    .product      (minor_product)
   );
 
   lpu_setup_multiplier #(
@@ -564,11 +637,14 @@ module lpu_setup
     .WIDTH       (37),
     .TREE_STAGES (OUTPUT - PRODUCT - 1)
   ) u_depth_multiplier (
-    .clk     (clk),
-    .a       (offset_late),
-    .b       (depth_value_q[26:0]),
-    .addend  ({3'd0, depth_start_late, 10'd0}),
-    .product (depth_product)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[OUTPUT:PRODUCT+1]),
+    .a            (offset_late),
+    .b            (depth_value_q[26:0]),
+    .addend       ({3'd0, depth_start_late, 10'd0}),
+    .product      (depth_product)
   );
 
   logic [14:0] slope_late;
@@ -578,9 +654,12 @@ module lpu_setup
     .WIDTH (44),
     .DEPTH (OUTPUT - PRODUCT)
   ) u_step_delay (
-    .clk (clk),
-    .in  ({slope_q, depth_value_q}),
-    .out ({slope_late, depth_value_late})
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[OUTPUT:PRODUCT+1]),
+    .in           ({slope_q, depth_value_q}),
+    .out          ({slope_late, depth_value_late})
   );
 
   // Format the descriptor

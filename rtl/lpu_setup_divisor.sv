@@ -5,6 +5,9 @@ module lpu_setup_divisor #(
   parameter int STAGES = 14
 ) (
   input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             scan_en,
+  input  logic [STAGES-1:1]                stage_enable,
   input  logic [WIDTH-1:0]                 divisor,
   output logic [STAGES-1:0][WIDTH-1:0]     divisor_stages,
   output logic [STAGES-1:1][WIDTH+1:0]     triple_stages
@@ -16,24 +19,36 @@ module lpu_setup_divisor #(
     return stage % 2 == 1;
   endfunction
 
-  logic [WIDTH-1:0] divisor_q [1:STAGES-1];
-  logic [WIDTH+1:0] triple_q [1:STAGES-1];
+  for (genvar s = 1; s < STAGES; s++) begin : stage
+    logic             stage_clk;
+    logic [WIDTH-1:0] divisor_q;
+    logic [WIDTH+1:0] triple_q;
 
-  always_ff @(posedge clk) begin
-    divisor_q[1] <= ~divisor;
-    triple_q[1] <= ~((WIDTH + 2)'(divisor) + ((WIDTH + 2)'(divisor) << 1));
-    for (int s = 2; s < STAGES; s++) begin
-      divisor_q[s] <= ~divisor_q[s-1];
-      triple_q[s] <= ~triple_q[s-1];
+    // Gate the stage by its valid
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
+
+    if (s == 1) begin : first
+      always_ff @(posedge stage_clk) begin
+        divisor_q <= ~divisor;
+        triple_q <= ~((WIDTH + 2)'(divisor) + ((WIDTH + 2)'(divisor) << 1));
+      end
+    end else begin : later
+      always_ff @(posedge stage_clk) begin
+        divisor_q <= ~stage[s-1].divisor_q;
+        triple_q <= ~stage[s-1].triple_q;
+      end
     end
+
+    assign divisor_stages[s] = inverted(s) ? ~divisor_q : divisor_q;
+    assign triple_stages[s] = inverted(s) ? ~triple_q : triple_q;
   end
 
-  always_comb begin
-    divisor_stages[0] = divisor;
-    for (int s = 1; s < STAGES; s++) begin
-      divisor_stages[s] = inverted(s) ? ~divisor_q[s] : divisor_q[s];
-      triple_stages[s] = inverted(s) ? ~triple_q[s] : triple_q[s];
-    end
-  end
+  assign divisor_stages[0] = divisor;
 
 endmodule

@@ -4,6 +4,11 @@ module lpu_setup_line
   import lpu_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Valid entering each stage
+  input  logic [4:1]  stage_enable,
 
   // Segment and state, stage 0
   input  logic [23:0] x0,
@@ -47,6 +52,19 @@ module lpu_setup_line
   output logic        stipple_enable
 );
 
+  // Gate each stage by its valid
+  logic [4:1] stage_clk;
+
+  for (genvar k = 1; k <= 4; k++) begin : stage
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[k])
+    );
+  end
+
   // Take the differences and their magnitudes
   logic [24:0] dx;
   logic [24:0] dx_back;
@@ -85,7 +103,7 @@ module lpu_setup_line
 
   // The square takes its own copy of the axis lengths, which keeps the compare and the choices of the major
   // axis off the fan-out of its partial products.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     length_x <= dx[24] ? dx_back[23:0] : dx[23:0];
     length_y <= dy[24] ? dy_back[23:0] : dy[23:0];
     square_x <= dx[24] ? dx_back[23:0] : dx[23:0];
@@ -108,10 +126,13 @@ module lpu_setup_line
     .WIDTH (34),
     .DEPTH (4)
   ) u_state_delay (
-    .clk (clk),
-    .in  ({state.width, state.antialias, state.stipple_enable, state.stipple_enable ? state.pattern : 16'hFFFF,
-           state.stipple_enable ? state.factor_m1 : 8'd0}),
-    .out ({width, antialias, stipple_enable, pattern, factor_m1})
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[4:1]),
+    .in           ({state.width, state.antialias, state.stipple_enable,
+                    state.stipple_enable ? state.pattern : 16'hFFFF, state.stipple_enable ? state.factor_m1 : 8'd0}),
+    .out          ({width, antialias, stipple_enable, pattern, factor_m1})
   );
 
   // Align the two 1/w mantissas to the larger exponent
@@ -125,9 +146,12 @@ module lpu_setup_line
     .WIDTH (24),
     .DEPTH (3)
   ) u_pair_delay (
-    .clk (clk),
-    .in  ({mantissa0_q >> shift0, mantissa1_q >> shift1}),
-    .out ({q0, q1})
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[4:2]),
+    .in           ({mantissa0_q >> shift0, mantissa1_q >> shift1}),
+    .out          ({q0, q1})
   );
 
   // Pick the major axis
@@ -156,7 +180,7 @@ module lpu_setup_line
   logic        negative_2q;
 
   // The first column is ceil((M0 - 128) / 256) upward and floor((M0 - 128) / 256) downward
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     major_length <= major_x ? length_x : length_y;
     minor_length <= major_x ? length_y : length_x;
     minor_negative <= major_x ? negative_y_q : negative_x_q;
@@ -174,9 +198,12 @@ module lpu_setup_line
     .WIDTH (10),
     .DEPTH (3)
   ) u_axis_delay (
-    .clk (clk),
-    .in  ({major_x, major_negative, d0_pick}),
-    .out ({x_major, negative, d0})
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[4:2]),
+    .in           ({major_x, major_negative, d0_pick}),
+    .out          ({x_major, negative, d0})
   );
 
   // Count the columns and mirror the first one
@@ -205,7 +232,7 @@ module lpu_setup_line
   logic [16:0] kept_3q;
   logic        negative_3q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     k_full_3q <= full_columns;
     clipped_3q <= clip ? mirrored : 17'd0;
     kept_3q <= clip ? 17'd0 : mirrored;
@@ -232,7 +259,7 @@ module lpu_setup_line
   logic        no_columns_4q;
   logic [16:0] k_full_4q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     k_skip_4q <= 16'd0 - clipped_3q[15:0];
     c_first_4q <= kept_3q[12:0] ^ {13{negative_3q}};
     visible_4q <= visible[13:0];

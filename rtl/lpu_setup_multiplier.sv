@@ -6,11 +6,14 @@ module lpu_setup_multiplier #(
   parameter int WIDTH = 37,
   parameter int TREE_STAGES = 3
 ) (
-  input  logic               clk,
-  input  logic [A_WIDTH-1:0] a,
-  input  logic [B_WIDTH-1:0] b,
-  input  logic [WIDTH-1:0]   addend,
-  output logic [WIDTH-1:0]   product
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  input  logic [TREE_STAGES:0] stage_enable,
+  input  logic [A_WIDTH-1:0]   a,
+  input  logic [B_WIDTH-1:0]   b,
+  input  logic [WIDTH-1:0]     addend,
+  output logic [WIDTH-1:0]     product
 );
 
   // The product is addend + a * b modulo 2^WIDTH, with a unsigned and b signed. Each tree stage adds its
@@ -40,6 +43,16 @@ module lpu_setup_multiplier #(
 
     logic [WIDTH-1:0]          sum_q;
     logic [WIDTH-1:0]          carry_q;
+    logic                      stage_clk;
+
+    // Gate the stage by its valid
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
 
     if (s == 0) begin : first
       assign sum_in = addend;
@@ -97,7 +110,7 @@ module lpu_setup_multiplier #(
       carry_next = rows[1];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       sum_q <= sum_next;
       carry_q <= carry_next;
     end
@@ -107,7 +120,7 @@ module lpu_setup_multiplier #(
       logic [PENDING-1:0] a_q;
       logic [B_WIDTH-1:0] b_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk) begin
         a_q <= a_in[A_WIDTH-1 -: PENDING];
         b_q <= b_in;
       end
@@ -115,7 +128,17 @@ module lpu_setup_multiplier #(
   end
 
   // Resolve the carry-save pair
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  lpu_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (stage_enable[TREE_STAGES]),
+    .reset       (rst),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product <= stage[TREE_STAGES-1].sum_q + stage[TREE_STAGES-1].carry_q;
   end
 

@@ -2,6 +2,11 @@
 
 module lpu_setup_point (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  // Valid entering each stage
+  input  logic [4:1]  stage_enable,
 
   // Vertex and state, stage 0
   input  logic [23:0] x,
@@ -23,6 +28,19 @@ module lpu_setup_point (
   output logic [23:0] z_late
 );
 
+  // Gate each stage by its valid
+  logic [4:1] stage_clk;
+
+  for (genvar k = 1; k <= 4; k++) begin : stage
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[k])
+    );
+  end
+
   // Find the half extent
   logic [12:0] side_raw;
   logic [12:0] side;
@@ -39,7 +57,7 @@ module lpu_setup_point (
   logic [25:0] center_y_q;
   logic [20:0] under_base_y_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     half_q <= half;
     center_x_q <= 26'(signed'(x)) + 26'd127;
     under_base_x_q <= 21'd128 - 21'(x);
@@ -52,18 +70,24 @@ module lpu_setup_point (
     .WIDTH (24),
     .DEPTH (4)
   ) u_depth_delay (
-    .clk (clk),
-    .in  (z),
-    .out (z_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[4:1]),
+    .in           (z),
+    .out          (z_late)
   );
 
   lpu_setup_delay #(
     .WIDTH (16),
     .DEPTH (2)
   ) u_size_delay (
-    .clk (clk),
-    .in  (size),
-    .out (size_late)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[2:1]),
+    .in           (size),
+    .out          (size_late)
   );
 
   // Place the edges of the square against the pixel centers
@@ -88,7 +112,7 @@ module lpu_setup_point (
   logic [17:0] high_y_q;
   logic [20:0] under_y_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     low_x_q <= low_x;
     high_x_q <= high_x[25:8];
     under_x_q <= under_x;
@@ -120,7 +144,7 @@ module lpu_setup_point (
   logic [20:0] offset_y_n_q;
 
   // The offsets wait a stage as their complement, so that the copy into the output registers needs no inverters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     first_x_q <= first_x;
     end_x_q <= end_x;
     first_y_q <= first_y;
@@ -136,7 +160,7 @@ module lpu_setup_point (
   assign span_x = 19'(signed'(end_x_q)) - 19'(first_x_q);
   assign span_y = 19'(signed'(end_y_q)) - 19'(first_y_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     c_first <= first_x_q[12:0];
     count_x <= span_x[18] || span_x == 19'd0 ? 14'd0 : span_x[13:0];
     r_first <= first_y_q[12:0];

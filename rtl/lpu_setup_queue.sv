@@ -157,12 +157,13 @@ module lpu_setup_queue
   end
 
   lpu_sram_64x256 u_sram (
-    .clk   (clk),
-    .ce    (read | write),
-    .we    (write),
-    .addr  (write ? sram_write_ptr : sram_read_ptr),
-    .wdata (tail_head),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (read | write),
+    .we      (write),
+    .addr    (write ? sram_write_ptr : sram_read_ptr),
+    .wdata   (tail_head),
+    .rdata   (read_data)
   );
 
   // Tail entries, each behind its own write gate

@@ -2,6 +2,7 @@
 
 module lpu_sram_64x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -9,8 +10,19 @@ module lpu_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  logic macro_clk;
+
+  // Clock the macro only in the cycles that access it
+  lpu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .reset       (1'b0),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

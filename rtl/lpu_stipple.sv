@@ -5,6 +5,7 @@ module lpu_stipple #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Segment, from the stage before the first register
   input  logic        in_valid,
@@ -66,40 +67,44 @@ module lpu_stipple #(
     return {bit_index + quotient + 4'(wrap), wrap ? wrapped[7:0] : sum[7:0]};
   endfunction
 
-  // Recover the operands from the stages that hold their complement
-  logic [16:0] full_q [LAST+1];
-  logic [16:0] skip_q [LAST+1];
-  logic [7:0]  factor_q [LAST+1];
-  logic [16:0] full [LAST+1];
-  logic [16:0] skip [LAST+1];
-  logic [7:0]  factor [LAST+1];
+  // Track the segments in the stages
+  logic [LOOP:0] valid_q;
+  logic [LAST:0] stage_enable;
 
-  always_comb begin
-    for (int s = 0; s <= LAST; s++) begin
-      full[s] = inverted(s) ? ~full_q[s] : full_q[s];
-      skip[s] = inverted(s) ? ~skip_q[s] : skip_q[s];
-      factor[s] = inverted(s) ? ~factor_q[s] : factor_q[s];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[LOOP-1:0], in_valid};
     end
   end
 
-  // Keep the division state and the flags
-  logic [LOOP:0] valid_q;
-  logic [7:0]    full_remainder_q [LOOP+1];
-  logic [3:0]    full_quotient_q [LOOP+1];
-  logic [7:0]    skip_remainder_q [LOOP+1];
-  logic [3:0]    skip_quotient_q [LOOP+1];
+  assign stage_enable = {valid_q, in_valid};
+
+  // Delay the flags
+  // The restart flag stays on the free clock, with the carried phase that it clears.
+  logic [LOOP:0] restart_q;
   logic          line_late;
   logic          restart_late;
   logic          enable_late;
 
   lpu_setup_delay #(
-    .WIDTH (3),
+    .WIDTH (2),
     .DEPTH (LOOP + 1)
   ) u_flag_delay (
-    .clk (clk),
-    .in  ({in_line, in_restart, in_enable}),
-    .out ({line_late, restart_late, enable_late})
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .stage_enable (stage_enable[LOOP:0]),
+    .in           ({in_line, in_enable}),
+    .out          ({line_late, enable_late})
   );
+
+  always_ff @(posedge clk) begin
+    restart_q <= {restart_q[LOOP-1:0], in_restart};
+  end
+
+  assign restart_late = restart_q[LOOP];
 
   // Take the first steps from a zero remainder
   logic [8:0] full_first [FIRST_STEPS];
@@ -114,43 +119,90 @@ module lpu_stipple #(
     end
   end
 
-  // Take one step a stage
-  logic [8:0] full_next [1:LOOP];
-  logic [8:0] skip_next [1:LOOP];
+  // Register the stages
+  logic [16:0] full [LAST+1];
+  logic [16:0] skip [LAST+1];
+  logic [7:0]  factor [LAST+1];
+  logic [7:0]  full_remainder [LOOP+1];
+  logic [3:0]  full_quotient [LOOP+1];
+  logic [7:0]  skip_remainder [LOOP+1];
+  logic [3:0]  skip_quotient [LOOP+1];
 
-  always_comb begin
-    for (int s = 1; s <= LOOP; s++) begin
-      full_next[s] = divide_step(full_remainder_q[s-1], full[s-1][LOOP-s], factor[s-1]);
-      skip_next[s] = divide_step(skip_remainder_q[s-1], skip[s-1][LOOP-s], factor[s-1]);
-    end
-  end
+  for (genvar s = 0; s <= LAST; s++) begin : stage
+    logic        stage_clk;
+    logic [16:0] full_q;
+    logic [16:0] skip_q;
+    logic [7:0]  factor_q;
 
-  always_ff @(posedge clk) begin
-    full_q[0] <= inverted(0) ? ~in_full : in_full;
-    skip_q[0] <= inverted(0) ? ~in_skip : in_skip;
-    factor_q[0] <= inverted(0) ? ~in_factor : in_factor;
-    full_remainder_q[0] <= full_first[FIRST_STEPS-1][7:0];
-    full_quotient_q[0] <= {2'd0, full_first[0][8], full_first[1][8]};
-    skip_remainder_q[0] <= skip_first[FIRST_STEPS-1][7:0];
-    skip_quotient_q[0] <= {2'd0, skip_first[0][8], skip_first[1][8]};
-    for (int s = 1; s <= LOOP; s++) begin
-      full_remainder_q[s] <= full_next[s][7:0];
-      full_quotient_q[s] <= {full_quotient_q[s-1][2:0], full_next[s][8]};
-      skip_remainder_q[s] <= skip_next[s][7:0];
-      skip_quotient_q[s] <= {skip_quotient_q[s-1][2:0], skip_next[s][8]};
-    end
-    for (int s = 1; s <= LAST; s++) begin
-      full_q[s] <= ~full_q[s-1];
-      skip_q[s] <= ~skip_q[s-1];
-      factor_q[s] <= ~factor_q[s-1];
-    end
-  end
+    // Gate the stage by its valid
+    lpu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .reset       (rst),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_q <= '0;
-    end else begin
-      valid_q <= {valid_q[LOOP-1:0], in_valid};
+    if (s == 0) begin : first
+      always_ff @(posedge stage_clk) begin
+        full_q <= inverted(0) ? ~in_full : in_full;
+        skip_q <= inverted(0) ? ~in_skip : in_skip;
+        factor_q <= inverted(0) ? ~in_factor : in_factor;
+      end
+    end else begin : later
+      always_ff @(posedge stage_clk) begin
+        full_q <= ~stage[s-1].full_q;
+        skip_q <= ~stage[s-1].skip_q;
+        factor_q <= ~stage[s-1].factor_q;
+      end
+    end
+
+    // Recover the operands from the stages that hold their complement
+    assign full[s] = inverted(s) ? ~full_q : full_q;
+    assign skip[s] = inverted(s) ? ~skip_q : skip_q;
+    assign factor[s] = inverted(s) ? ~factor_q : factor_q;
+
+    // Keep the division state
+    if (s == 0) begin : first_step
+      logic [7:0] full_remainder_q;
+      logic [3:0] full_quotient_q;
+      logic [7:0] skip_remainder_q;
+      logic [3:0] skip_quotient_q;
+
+      always_ff @(posedge stage_clk) begin
+        full_remainder_q <= full_first[FIRST_STEPS-1][7:0];
+        full_quotient_q <= {2'd0, full_first[0][8], full_first[1][8]};
+        skip_remainder_q <= skip_first[FIRST_STEPS-1][7:0];
+        skip_quotient_q <= {2'd0, skip_first[0][8], skip_first[1][8]};
+      end
+
+      assign full_remainder[0] = full_remainder_q;
+      assign full_quotient[0] = full_quotient_q;
+      assign skip_remainder[0] = skip_remainder_q;
+      assign skip_quotient[0] = skip_quotient_q;
+    end else if (s <= LOOP) begin : later_step
+      logic [8:0] full_next;
+      logic [8:0] skip_next;
+      logic [7:0] full_remainder_q;
+      logic [3:0] full_quotient_q;
+      logic [7:0] skip_remainder_q;
+      logic [3:0] skip_quotient_q;
+
+      // Take one step a stage
+      assign full_next = divide_step(full_remainder[s-1], full[s-1][LOOP-s], factor[s-1]);
+      assign skip_next = divide_step(skip_remainder[s-1], skip[s-1][LOOP-s], factor[s-1]);
+
+      always_ff @(posedge stage_clk) begin
+        full_remainder_q <= full_next[7:0];
+        full_quotient_q <= {full_quotient[s-1][2:0], full_next[8]};
+        skip_remainder_q <= skip_next[7:0];
+        skip_quotient_q <= {skip_quotient[s-1][2:0], skip_next[8]};
+      end
+
+      assign full_remainder[s] = full_remainder_q;
+      assign full_quotient[s] = full_quotient_q;
+      assign skip_remainder[s] = skip_remainder_q;
+      assign skip_quotient[s] = skip_quotient_q;
     end
   end
 
@@ -166,8 +218,8 @@ module lpu_stipple #(
 
   assign start_bit = restart_late ? 4'd0 : carry_bit_q;
   assign start_count = restart_late ? 8'd0 : carry_count_q;
-  assign end_phase = advance(start_bit, start_count, full_quotient_q[LOOP], full_remainder_q[LOOP], factor[LOOP]);
-  assign first_phase = advance(start_bit, start_count, skip_quotient_q[LOOP], skip_remainder_q[LOOP], factor[LOOP]);
+  assign end_phase = advance(start_bit, start_count, full_quotient[LOOP], full_remainder[LOOP], factor[LOOP]);
+  assign first_phase = advance(start_bit, start_count, skip_quotient[LOOP], skip_remainder[LOOP], factor[LOOP]);
 
   always_ff @(posedge clk) begin
     if (valid_q[LOOP] && line_late) begin
@@ -177,7 +229,7 @@ module lpu_stipple #(
   end
 
   // Advance to the first visible column
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage[LAST].stage_clk) begin
     phase_bit <= enable_late ? first_phase[11:8] : 4'd0;
     phase_count <= enable_late ? first_phase[7:0] : 8'd0;
   end
