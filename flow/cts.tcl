@@ -132,11 +132,13 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold with a margin, at both corners
+# Repair setup, then the ends that miss hold, at both corners
+# The timing aims at sign-off with crosstalk, so a hold margin here would pay for it twice. At 10 ps it padded
+# about 5,800 scan links that met hold by under 10 ps on run L1, most of which the routed wires then cover.
 puts "flow: repair_timing -setup"
 repair_timing -setup -setup_margin 10
 puts "flow: repair_timing -hold"
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0 {*}$::hold_repair_options
 detailed_placement
 check_placement
 report_stage 3_cts

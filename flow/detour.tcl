@@ -23,7 +23,7 @@ puts "flow: repairing the extracted $repair_input layout"
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 global_route -end_incremental

@@ -19,9 +19,8 @@ repair_design
 repair_timing -setup -setup_margin 10
 
 # Repair only the ends that miss hold
-# The tree stage left a margin on every end, and the routed repair pads the narrow ends again, so hold is not
-# padded here a second time.
-repair_timing -hold -hold_margin -0.01
+# The routed repair pads the narrow ends, so hold is not padded on the estimate of the global routes.
+repair_timing -hold -hold_margin -0.01 {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -37,8 +37,10 @@ foreach index {0 1 2} {
 set_dont_touch [get_cells reset_delay*]
 
 # Place again, timing driven at both corners
+# The placer keeps no buffers of its own timing repair, which on run L4 left about 25,000 buffers and inverter
+# pairs, most on the read data and write buses. The repairs after it buffer only what still misses.
 puts "flow: timing-driven global placement"
-global_placement -timing_driven -incremental -density $density
+global_placement -timing_driven -incremental -density $density -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

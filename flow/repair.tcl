@@ -22,7 +22,7 @@ balance_port_clocks "" 20 30 80
 puts "flow: repairing the routed layout"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 
 # Repair the slews that hold cells left
 # Hold repair may turn a buffer that drives a long wire into a delay cell, so the limits are repaired again, with a

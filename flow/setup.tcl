@@ -5,6 +5,8 @@ set_thread_count $::env(PNR_THREADS)
 puts "flow: [file tail [info script]] with $::env(PNR_THREADS) threads"
 
 # Load the tool hooks
+# A hook file may add options of its router to every hold repair.
+set hold_repair_options {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }
