@@ -9,6 +9,12 @@ proc hook_constraints {} {
   set_opt_config -keep_port_buffers 1
 }
 
+# Pad hold only where it misses
+# At a margin of 0 or more laypnr also pads every end that meets hold narrowly, for crosstalk and variation that
+# sign-off does not count (RSZ-9495): on run L4 that added about 9,800 hold buffers after the tree, 5,815 ends in
+# one stage alone. -hold_missed_only repairs only the ends under the margin, up to it.
+set hold_repair_options {-hold_missed_only}
+
 # Estimate wires from the extraction rules
 proc hook_wire_models {} {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
