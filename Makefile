@@ -20,12 +20,24 @@ all:
 model:
 	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
 
+# Setup unit bench
+# Its locked file list lacks the clock-gate wrapper and the gate's cell model, which setup has used since the stage
+# gates came in, so the list is given here in full.
+SETUP_UNIT_RTL = rtl/lpu_pkg.sv rtl/lpu_clock_gate.sv models/ICGx1_ASAP7_75t_R.sv rtl/lpu_setup.sv \
+  rtl/lpu_setup_assembly.sv rtl/lpu_setup_line.sv rtl/lpu_setup_point.sv rtl/lpu_setup_delay.sv \
+  rtl/lpu_setup_square.sv rtl/lpu_setup_multiplier.sv rtl/lpu_setup_divisor.sv rtl/lpu_divider.sv \
+  rtl/lpu_isqrt.sv rtl/lpu_stipple.sv
+
+.PHONY: unit-setup
+unit-setup:
+	$(MAKE) --no-print-directory -f tb/unit/setup.mk setup-all BUILD=$(BUILD) SETUP_RTL="$(SETUP_UNIT_RTL)"
+
 # Continuous integration: the function checks, the flow at full size, the
 # project's own layout checks and equivalence of the final netlist
 CI_DIR = $(BUILD)/ci
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-CI_STEPS = function synth final flow-check floorplan-check early scan-shift xcheck equivalence
+CI_STEPS = function unit-setup synth final flow-check floorplan-check early scan-shift xcheck equivalence
 
 .PHONY: ci ci-function ci-early ci-floorplan-check
 ci:
@@ -45,6 +57,7 @@ ci:
 ci-function:
 	signoff run signoff/lpu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
+ci-unit-setup: unit-setup
 ci-synth: synth
 ci-final: final
 ci-flow-check: flow-check
