@@ -216,3 +216,79 @@ Layout review
        middle of their groups, which keeps each group's run to its station
        short.
      - Bus plan of run G2
+
+Review of the clock gating for release 1.2
+------------------------------------------
+
+The change that gates each macro's clock and the setup pipeline's data
+registers was reviewed from the specification and the change alone, with
+cases worked through it and the benches run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The setup unit bench's file list, which is locked with the testbench,
+       names neither the gate wrapper nor the gate's cell model, so its lint
+       and build stop on a missing module.
+     - high
+     - The list is left as it is. ``make unit-setup`` runs the same lint,
+       seeds and self-test with the two files added on the command line.
+     - ``make unit-setup`` (lint clean, seeds 1 to 3 pass, both mutations
+       caught); the locked file list alone stays a listed miss
+   * - The line-state table's read gate is enabled through ``hdr_take``, a
+       deep cone (credit compare, slot select of pending writes), and the
+       gate's clock comes earlier than the macro's.
+     - medium
+     - Timed as the gate's clock gating check in every layout run.
+     - Clock gating checks in the slack check of the final layout
+   * - Each macro's gate drives one clock pin, which moves the macro's edge
+       and may leave a net without a tree.
+     - medium
+     - The tree stage hangs each gate two levels above the nearest leaf,
+       with a strong buffer after it, so the macro's edge stays about one
+       buffer ahead of the registers' (Design plan, Clocks, resets and scan).
+     - Clocks and slack checks of the final layout
+   * - Thirty stage gates drive two or four registers (the stipple unit's
+       flag delay and the sign delay), and may cost more than they save.
+     - low
+     - Kept. Each gate's clock pin and its four registers are a few uW either
+       way, under the precision of the power estimate.
+     - Power check of the final layout (by instance)
+   * - Adjacent stages of the delay lines now sit behind different gates,
+       so their shift and data paths may need hold cells.
+     - medium
+     - Hold repair in the flow. The count of hold cells is compared with F8.
+     - Hold cells of runs L4 to L7 against F8
+   * - The setup gates take ``rst`` into their enables, so the reset tree's
+       setup branch ends at about 220 gate enables with early clocks.
+     - low
+     - Kept, so that reset flushes the pipeline as before.
+     - Clock gating checks in the slack check of the final layout
+   * - The queue relies on the macro holding its read data while it is
+       written and while its clock is stopped.
+     - medium
+     - Stated in the plan (Memories). The bench fails with a model that
+       updates the read data on a write.
+     - Bench with a changed macro model (review run); the production
+       macro's behaviour is not confirmed
+   * - Scan shift clocks every macro with its enables from the chains, so
+       the memories hold unknown contents after a scan test, as before the
+       change.
+     - low
+     - Stated in the plan (Clocks, resets and scan).
+     - Scan shift run on the final layout
+   * - At one primitive a clock every stage gate is open and saves nothing.
+     - low
+     - The saving is claimed only for the workload's activity.
+     - Power check of the final layout on the workload
+   * - The plan said that the macros' clock pins hang on the register tree
+       and that every gate is open in reset, and did not place the macro
+       gates.
+     - low
+     - The plan's memories and clock sections now describe the gates.
+     - Design plan, Memories and Clocks, resets and scan

@@ -108,6 +108,20 @@ models (models/) carry the LEF's pin names. Their Liberty is typical only, so
 timing derates them by 10%, and every figure that rests on them is an
 estimate.
 
+Each macro's clock passes through a clock gate of its own in its wrapper,
+enabled only in the cycles that access the macro (``ce`` of the SRAMs, the
+write and read enables of the register file on ``hclk`` and ``clk``). The
+macro's Liberty puts its energy on the clock pin, so a macro on the free
+clock drew the same 3.79 mW whatever its accesses (run S5), while a group is
+accessed in about 11% of the workload's cycles. The design relies on a macro
+holding its read data while its clock is stopped and while it is written:
+the setup queue keeps the last read word at the macro's output while the
+head stage waits and the tail drains into the macro. The models behave so,
+and the bench fails with a model that updates the read data on a write, so
+this behaviour must be confirmed for the production macros. The static drop
+limit still takes the every-cycle figures of the specification for the
+macros (41.9 mW in all), which gating does not lower.
+
 Beat b of slot s lives in group (3s + b) mod 8 at address s. Since 3 is odd,
 the eight beats of one slot fall in eight different groups, and so does one
 beat of eight consecutive slots. A sequence of slots of one to eight beats
@@ -123,9 +137,11 @@ Clocks, resets and scan
 ``clk`` enters at the middle of the west edge. A trunk on M7 and M6 carries it
 to the middle of the strip, and a balanced spine runs from there east and
 west, so that registers at both short edges see the same insertion delay
-(within 30 ps, which sign-off requires of port registers on ASAP7). The macros'
-clock pins hang on the register tree. ``hclk`` has a small tree in the west
-band.
+(within 30 ps, which sign-off requires of port registers on ASAP7). Each
+macro's clock gate hangs on the register tree two levels above the nearest
+register leaf, with a strong buffer after it that drives the wire to the
+macro's pin, so that the macro's edge comes about one buffer ahead of the
+registers'. ``hclk`` has a small tree in the west band.
 The skew script and sign-off take each register's arrival midway between the
 early and the late one, which is the mean arrival that the port budgets count
 from. The late arrival alone reads about 30 ps later at the slow corner,
@@ -140,9 +156,30 @@ raster, the attribute buffer's west, middle and east parts, and the
 feedthrough). The core therefore leaves reset five clocks after ``rst_n``
 rises. The fabric registers are reset from the OR of ``hresetn`` and its
 two-flop copy, which asserts on an ``hclk`` edge and releases with ``hresetn``.
-Every clock gate is an integrated clock gate behind ``lpu_clock_gate``, open
-while its reset is asserted, with its test enable on ``scan_en``. ``test_mode``
-bypasses the reset synchronizer.
+Every clock gate is an integrated clock gate behind ``lpu_clock_gate``, with
+its test enable on ``scan_en``. The gates of the macros and of the data
+registers of the attribute buffer and the setup queue keep their reset input
+low, because nothing behind them is reset. The other gates, the stage gates
+of the setup pipeline among them, are open while their domain's reset is
+asserted. ``test_mode`` bypasses the reset synchronizer.
+
+The setup pipeline has no stall: ``valid_q[k]`` marks the primitive in stage
+k. Each stage's data registers sit behind a gate enabled by the valid of the
+primitive that enters the stage (``valid_q[k-1]``, or ``prim_valid`` for
+stage 1), one gate a stage in each sub-unit, about 220 in all over 9,100 of
+setup's 9,460 registers. The valid bits, the restart flags, the stipple
+unit's pattern phase carried from one segment of a strip to the next, and
+the assembly's header, vertex and credit state stay on the free clock or
+their own enables. A stage register is read only by the same primitive in
+its own or the next stage, so its value in a cycle without a primitive
+reaches no output. The saving follows the gaps in the stream: at one
+primitive a clock every stage gate is open.
+
+In scan shift every gate is open, so each macro sees every shift edge and
+takes its enables, address and data from the chains, as it did on the free
+clock. The attribute buffer, the queue and the line-state table therefore
+hold unknown contents after a scan test, and software must write the table
+again before it relies on it.
 
 Every register except the reset synchronizer's is a scan flop. Sixteen core
 chains are stitched by location from west to east, with their inputs on the
@@ -364,3 +401,63 @@ The setup queue's macro has one port. While descriptors wait in it, the
 walker's reads own the port and setup is held by withheld credits, so a
 backlog of N descriptors drains in about N clocks, after which the bypass
 restores one primitive a clock.
+
+Power and area
+--------------
+
+On the workload, release 1.1 (layout F8, run S5) drew 255.2 mW at TT, of
+which the macros took 177.7 mW: 135.8 mW from their Liberty, nearly all on
+the clock pins at every cycle, and the 41.9 mW that the specification
+states. The standard cells took 77.5 mW. Registers on the free clock drew
+33.4 mW (17,163 of them, about 9,500 in setup and 6,200 in the lanes),
+registers behind gates 6.5 mW (18,329), the clock tree 16.0 mW, repeaters
+and buffers about 13.6 mW and the rest of the logic about 7.4 mW. Of the
+registers' power, 31.2 mW is their clock pins. F8 placed 149,777 cells, of
+which 21,462 were hold cells and about 27,800 buffers of the placer and the
+repairs, most of them on the read data, write and feedthrough buses. The
+record Power and area breakdown gives the tables. The release aims at 191.4 mW in all, 65.9 mW in the standard cells
+and 134,800 placed cells.
+
+The levers, in the order of what they should save:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Lever
+     - Evidence and expected saving
+     - Judged by
+   * - A clock gate for each macro, enabled by its access (Memories)
+     - A group is accessed in 10.6% of the workload's cycles, the queue and
+       the table in fewer. About 89% of the 135.8 mW, some 115 mW.
+     - Power check on the final layout
+   * - Stage gates on the setup pipeline's data registers (Clocks, resets
+       and scan)
+     - 9,100 registers at about 1.9 uW on the free clock, a primitive in a
+       stage about 25% of the cycles. About 12 mW in the registers and 3 mW
+       in the tree below the gates.
+     - Power check on the final layout
+   * - Hold repair without padding of the ends that meet hold
+     - The repairs padded ends that met hold narrowly, for crosstalk that
+       sign-off does not count: 8,766 hold cells at the tree stage and about
+       8,000 after routing on F8. Several thousand cells.
+     - Hold cells at global route and after the routed repair
+   * - No buffers kept from the timing-driven placement's own repair
+     - About 25,000 buffers and inverter pairs at placement, most on the
+       buses, which the later repairs redo where timing needs them. A few
+       thousand cells.
+     - Cells and slack at global route and after routing
+   * - Scan chains ordered by clock leaf after the tree
+     - Suspected to cause the scan hold cells. Run L2 found only 782 of the
+       35,490 scan links between leaves, so it was dropped.
+     - Hold cells at the tree stage (L2)
+   * - Larger repeaters only, at placement
+     - The bus repeaters are BUFx2 and BUFx3 about every 40 um. Barring the
+       small buffers in placement (run L4b) gave fewer cells placed but more
+       after the tree and a worse slack, so it was dropped.
+     - Cells and slack at global route (L4b)
+
+The attribute buffer's gates are one a macro rather than one a group, so
+that each gate stands beside its macro's clock feed. The read data bus's
+cross-section and the lanes' stage gating (about 3 mW, with lanes valid in
+64 to 79% of cycles) were not taken up in this release.

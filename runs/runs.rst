@@ -314,3 +314,113 @@ judged.
      - SIGNOFF PASS, 28 checks
      - n/a
      - The station fences in the release
+   * - D2, D3, D4
+     - layout of F8
+     - sign-off drc alone, seeds 2, 3 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes on each draw; at least 288 of 594 windows judged with S5
+     - n/a
+     - DRC windows of the release 1.1 layout
+   * - F8r
+     - F8's routed stage, the repair stages under their new names
+     - final, every stage database equal to F8's
+     - +24.7 (as F8)
+     - 0
+     - +6.3 (as F8)
+     - n/a
+     - 0 (router)
+     - 68.7%
+     - Power and area levers for release 1.2
+   * - L1
+     - gated RTL (macro and setup stage gates), 98,098 cells
+     - global route
+     - -38.0
+     - n/a
+     - -4.4
+     - 17,221 at global route
+     - n/a
+     - n/a
+     - Power and area levers for release 1.2
+   * - L2
+     - L1's placement, scan chains ordered by clock leaf
+     - tree stage, dropped
+     - -355.6
+     - n/a
+     - +7.6
+     - n/a
+     - n/a
+     - n/a
+     - Power and area levers for release 1.2
+   * - L3
+     - released RTL with the macro gates alone
+     - final
+     - -2.7
+     - n/a
+     - +5.0
+     - n/a
+     - 0 (router)
+     - n/a
+     - Power and area levers for release 1.2
+   * - L4
+     - L1 with hold margins 0 at the tree and 2 after routing
+     - final; sign-off power and ir in V1
+     - -0.6
+     - -0.6
+     - +3.4
+     - 23,317 at global route
+     - 0 (router), one slew pin
+     - n/a
+     - Power and area levers for release 1.2
+   * - L4a, L4b
+     - L4's floorplan, no placer buffers kept (a), small buffers barred in placement (b)
+     - global route
+     - -81.4 / -53.5
+     - n/a
+     - -2.4 / +4.2
+     - 19,364 / 26,940
+     - n/a
+     - n/a
+     - Power and area levers for release 1.2
+   * - L5
+     - L4a to the end, routed hold repair without padding
+     - final
+     - +1.4
+     - 0
+     - +3.0
+     - 19,364 at global route
+     - 0 (router), one slew pin
+     - n/a
+     - Power and area levers for release 1.2
+   * - L6
+     - L4's placement, every hold repair without padding
+     - upsizing stage, stopped on an overlap (DPL-0033)
+     - -31.0 (global route)
+     - n/a
+     - -10.2 (global route)
+     - 19,922 at global route
+     - n/a
+     - n/a
+     - Power and area levers for release 1.2
+   * - L7
+     - L4a's placement, every hold repair without padding (the committed flow), 130,969 cells
+     - final, project's own scripts
+     - +6.0
+     - 0
+     - +0.8
+     - 20,441 at global route
+     - 0 (router)
+     - 66.6%
+     - Power and area levers for release 1.2
+   * - V1
+     - layout of L4
+     - sign-off lock, design, bench, coverage, mutants, power and ir
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 122.2 mW; drop 1.86% / 0.91%
+     - n/a
+     - Power and area levers for release 1.2
