@@ -177,10 +177,11 @@ Layout review
    * - The routed repair timed its changes on the wires from before them, so
        a detour that the router took afterwards went unseen (228 ps slew).
      - medium
-     - Two touch-up stages repair again on the open extractor's reading of
-       the layout before them, and a polish stage then sizes up the drivers
-       of the pins still over the limit, which adds no net for the router to
-       take round congestion.
+     - Two detour stages (once called the touch-ups) repair again on the
+       open extractor's reading of the layout before them, and an upsize
+       stage (once the polish) then sizes up the drivers of the pins still
+       over the limit, which adds no net for the router to take round
+       congestion.
      - Run S3 (three slew pins after the touch-ups); run K1 (electrical 13
        of 13 after the polish)
    * - The bus plan counted cells that are not a station's registers, such as
