@@ -120,17 +120,6 @@ foreach {name first} {near_west 0 near_east 4} {
   fence_station $name $registers $near_lx $near_ly [expr {$near_lx + $near_width}] [expr {$near_ly + $depth}]
 }
 
-# Put the east read station just east of the east near station
-# Unfenced, its valid bit strayed 59.5 um from the station on run L7, past the bus plan's reach of 50 um.
-set registers [station_registers {^u_attr_buffer[.](u_)?rdata_east_}]
-if {[llength $registers]} {
-  set depth [expr {[registers_area $registers] / $station_density / $near_width}]
-  set depth [expr {max(4, ceil($depth / $row_height)) * $row_height}]
-  set east_ly [expr {$core_ly + round((($core_ly + $core_uy - $depth) / 2 - $core_ly) / $row_height) * $row_height}]
-  set east_lx [expr {$near_lx + $near_width + round(5.0 / $site_width) * $site_width}]
-  fence_station read_east $registers $east_lx $east_ly [expr {$east_lx + $near_width}] [expr {$east_ly + $depth}]
-}
-
 # Put the descriptor stations between the pin channels of groups 2 and 3
 # The setup station is found from the inputs of the descriptor path, because its registers are the last stages
 # of a dozen delay lines and pipelines of different depths.
