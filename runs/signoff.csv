@@ -4,17 +4,17 @@ lpu,bench_frags_per_lane_clock,1
 lpu,bench_ft_latency,3
 lpu,bench_full_slot_prims_per_clock,0.1249
 lpu,bench_prims_per_clock,0.9921
-lpu,cell_area_um2,23275.2
+lpu,cell_area_um2,22142
 lpu,core_area_um2,53565
 lpu,die_area_um2,56296.7
 lpu,die_aspect,5
 lpu,excepted_endpoints,304
 lpu,exceptions,10
-lpu,hold_slack_ns,0.006299
+lpu,hold_slack_ns,0.002045
 lpu,max_delays_ns,0.709
 lpu,period_ns,0.709
-lpu,power_mw,255.21
-lpu,setup_slack_ns,0.024728
-lpu,synth_cells,97704
-lpu,timed_endpoints,148967
-lpu,wire_length_um,1.87226e+06
+lpu,power_mw,121.826
+lpu,setup_slack_ns,0.011225
+lpu,synth_cells,98064
+lpu,timed_endpoints,149477
+lpu,wire_length_um,1.89553e+06
