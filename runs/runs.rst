@@ -10,6 +10,9 @@ Release 1.0 is the tag ``v1.0``, on commit ``41e22f8``, and its layout is
 F7's, which runs S4 and R1 judged. Release 1.1 is the tag ``v1.1``, on commit ``5479e9e``, and
 its layout is F8's, with a fence at every station, which runs S5 and R2
 judged.
+Release 1.2 is the tag ``v1.2``, and its layout is F10's, with the macro and
+setup stage clock gates and the hold repair without padding, which runs S6
+and R3 judged.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +427,53 @@ judged.
      - 122.2 mW; drop 1.86% / 0.91%
      - n/a
      - Power and area levers for release 1.2
+   * - V2
+     - layout of L7
+     - whole sign-off in a working folder, cut off by a machine shutdown after 22 checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes (119 windows), lvs passes
+     - n/a
+     - Release 1.2
+   * - F9
+     - L7's flow with the east read station fenced, clean clone of the tree of 9b4e9b4
+     - detailed route, stopped: 878 violations, extraction refused
+     - n/a
+     - n/a
+     - n/a
+     - 30,383 at global route
+     - 878 (router)
+     - n/a
+     - Release 1.2
+   * - F10
+     - 98,098 cells, clean checkout of 2f5450d (L7's flow), four threads
+     - GDS, project's own scripts in ``make signoff``
+     - +6.0 (flow check)
+     - 0
+     - +0.8 (flow check)
+     - 20,441 at global route
+     - 0 (router)
+     - 66.6%
+     - Release 1.2
+   * - F8v
+     - clean clone of the tag v1.1, four threads
+     - final and flow check; every stage database equal to F8's
+     - +24.7 (flow check)
+     - 0
+     - +6.3 (flow check)
+     - n/a
+     - n/a
+     - n/a
+     - Release 1.2
+   * - S6
+     - layout of F10
+     - whole sign-off with --record, from ``make signoff``
+     - +11.2 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 28 checks; 121.8 mW, 130,935 placed cells
+     - n/a
+     - Release 1.2
