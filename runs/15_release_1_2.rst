@@ -5,8 +5,9 @@ Release 1.2 takes the power and area levers of the record Power and area
 levers for release 1.2 into a layout built from a clean checkout, and judges
 it with the whole sign-off command. This record covers the one trial left
 open there (the east read station's fence, run F9), the layout F10, its
-whole sign-off run S6 with ``--record``, the hand-off views and the rebuild
-of release 1.1 from its tag.
+whole sign-off run S6 with ``--record``, the hand-off views, the pull stage
+tried on F10's database (layout F11), the release run R3 on F10, the DRC
+draws on F10 and the rebuild of release 1.1 from its tag.
 Run V2, the sign-off command's whole run on L7 in a working folder, was cut
 off by a shutdown of the machine after 22 of its checks had reported, and
 its layout was lost with the machine's build folders; its partial figures
@@ -200,3 +201,154 @@ The VSS drop fell from 1.47% to 0.76%. Its worst point on F10 is a clock
 tree buffer in the same stretch. F8's VSS worst point was not kept in the
 records, so the fall is set beside the lower current of the block (121.8
 against 255.2 mW) but not traced to a region.
+
+The pull stage and layout F11
+-----------------------------
+
+The bus plan's miss on F10 is one register, so the next attempt mended it
+on the routed database rather than in placement. A trial on a copy of F10's upsize stage
+moved ``rdata_east_valid`` to 35 um east of its station's median, legalized
+it, repaired and routed the touched nets again: the router cleared the 15
+markers of the incremental route, the flow's slack stayed at +11.27 ps
+setup and +2.08 ps hold, and the bus plan of the trial's final layout
+passed:
+
+.. code-block:: text
+
+   PASS: every segment of every bus has positive setup and hold slack, every station lies within 50 um of its median, and every repeater has a known origin
+
+Commit ``c9294f7`` took this into the flow as the stage pull, between the
+upsize stage and the final one. It reads the open extractor's parasitics of
+the upsize stage, moves each register of the east read station that lies
+more than 45 um from the station's median to 35 um from it on the same
+side, and repairs and routes as the detour stages do. F11 was built by
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in a clean clone of
+``c9294f7``. Every stage database up to the upsize stage has F10's MD5 sum;
+the pull stage moved the one register, and the router ended with no
+violation:
+
+.. code-block:: text
+
+   flow: station read_east, 259 registers, median x 396.8
+   flow: moved u_attr_buffer.rdata_east_valid$_SDFF_PP0_ from x 456.3 to x 431.6, y 54.27
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 11.27
+   worst slack min 2.08
+
+   stage        F11 database
+   6_upsize     6e422af807b6 (F10's)
+   6_pull       b05cbe9f5037
+   6_final      198cda1748f8
+
+The project's flow check then failed F11 at the fast corner, where F10
+passes:
+
+.. code-block:: text
+
+   FAIL: hold slack -6.1 ps at the fast corner
+
+   Startpoint: u_core_reset_tree.branch_stage[6]$_DFF_P_
+   Endpoint: u_attr_buffer.rdata_east_valid$_SDFF_PP0_
+    225.4  225.4   clock network delay (propagated)
+    288.6   data arrival time
+    301.9  301.9   clock network delay (propagated)
+     -6.1   slack (VIOLATED)
+
+The moved register's clock now arrives 76.5 ps after that of its reset-tree
+driver, over a longer wire from its leaf buffer. The stage's own timing read
++2.08 ps hold because it timed the move on the parasitics read before it,
+which the incremental route does not renew for the clock net; the open
+extractor's reading of the stage's result shows the miss. F11's sign-off run
+was stopped there, and commit ``0e666ba`` took the stage out of the flow,
+so release 1.2 is F10 and the bus plan's miss stays open. A pull stage
+needs a hold repair on the open extractor's parasitics after the move, as
+the detour stages have.
+
+Two trials in working folders, outside the flow, check that repair:
+
+E1
+  The first trial above: the move on a copy of F10's upsize stage, the final
+  stage and the bus plan, which passed. Its flow check was not run.
+E2
+  F11's pull stage, extracted by the open extractor and repaired once more
+  by the detour stage's script (``flow/detour.tcl`` with the pull stage as
+  its input). It read the miss (-6.16 ps), added three hold buffers, routed
+  them with no violation, and the flow check and the bus plan then passed
+  on its result, with F10's flow check figures:
+
+  .. code-block:: text
+
+     [INFO RSZ-0032] Inserted 3 hold buffers.
+     FIGURE flow_setup_slack_slow_ps 15.2
+     FIGURE flow_hold_slack_fast_ps 2.0
+     PASS: the flow checks passed at the fast corner
+     PASS: every segment of every bus has positive setup and hold slack, every station lies within 50 um of its median, and every repeater has a known origin
+
+E2 shows a way to close the bus plan's miss: the pull stage followed by a
+detour-style repair on its extraction. It was found after release 1.2's
+runs and is not in the flow; the sign-off command has not judged it.
+
+DRC windows of F10
+------------------
+
+S6 and R3 judged the same draw of 119 windows (the default seed). The DRC
+check then ran alone on F10 three more times from the same clone, each with
+a seed and an output folder of its own, side by side at three jobs each
+(runs D5, D6 and D7, about 29 minutes each):
+
+.. code-block:: text
+
+   signoff run signoff/lpu.toml --only drc --seed 2 -j 3 --out /var/cache/so/D5
+   signoff run signoff/lpu.toml --only drc --seed 3 -j 3 --out /var/cache/so/D6
+   signoff run signoff/lpu.toml --only drc --seed 4 -j 3 --out /var/cache/so/D7
+
+Each passed with no marker in a judged rule. ``scripts/drc_windows.py``
+counted the distinct windows over the five runs' clips:
+
+.. code-block:: text
+
+   drc_windows: D5: 119 clips, 119 distinct windows
+   drc_windows: D6: 119 clips, 117 distinct windows
+   drc_windows: D7: 119 clips, 114 distinct windows
+   drc_windows: R3: 0 windows not in S6
+   drc_windows: D5: 80 windows not in S6
+   drc_windows: D6: 85 windows not in S6
+   drc_windows: D7: 77 windows not in S6
+   drc_windows: at least 284 distinct windows over 5 runs
+
+========  =======  ==============  ========================
+Run       Seed     Judged markers  Markers in stock rules
+========  =======  ==============  ========================
+S6, R3    default  0               190,134 (17 rules)
+D5        2        0               191,406 (18 rules)
+D6        3        0               183,476 (18 rules)
+D7        4        0               192,429 (18 rules)
+========  =======  ==============  ========================
+
+At least 284 of the die's 594 windows have been judged on F10, with no
+marker in a judged rule; the rest, about half the die, have not been
+checked by the deck.
+
+Open items
+----------
+
+* The bus plan's reach at the east read station (section The pull stage
+  and layout F11); E2 is the next attempt.
+* The VDD drop of 1.77%, set by the one-sided rails east of group 7's last
+  macro (section The static drop).
+* About half of the die's DRC windows are not judged.
+
+Run R3
+------
+
+After S6's row went into ``runs/signoff.csv`` (commit ``5357030``, which
+also took the hand-off model row off the pending list and listed the bus
+plan's miss), ``signoff run signoff/lpu.toml --release -j 8`` ran on F10 in
+the same clone with its own output folder. It took 4,238 s, part of it
+beside F11's build, and gave SIGNOFF PASS with 29 checks, the record check
+among them:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

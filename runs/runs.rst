@@ -477,3 +477,43 @@ and R3 judged.
      - SIGNOFF PASS, 28 checks; 121.8 mW, 130,935 placed cells
      - n/a
      - Release 1.2
+   * - R3
+     - layout of F10
+     - whole sign-off with --release
+     - +11.2 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 29 checks
+     - n/a
+     - Release 1.2
+   * - F11
+     - F10's stages to upsize, then the pull stage; clean clone of c9294f7
+     - GDS; flow check failed, sign-off stopped; the stage was taken out
+     - +11.3 (pull stage's own)
+     - n/a
+     - -6.1 (flow check, fast)
+     - 20,441 at global route (as F10)
+     - 0 (router)
+     - n/a
+     - Release 1.2
+   * - E1, E2
+     - F10's upsize stage with the valid register moved (E1); F11's pull stage with one detour repair (E2)
+     - final (E1), detour repair (E2), working folders
+     - +15.2 (E2, flow check)
+     - n/a
+     - +2.0 (E2, flow check)
+     - n/a
+     - 0 (router)
+     - n/a
+     - Release 1.2
+   * - D5, D6, D7
+     - layout of F10
+     - sign-off drc alone, seeds 2, 3 and 4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes on each draw; at least 284 of 594 windows judged with S6
+     - n/a
+     - Release 1.2
