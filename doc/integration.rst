@@ -255,10 +255,10 @@ whole die, your own grid must not run M9 straps across the block.
 
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
-drop, from its M9 straps to its cell rails, at 1.75% of the supply on VDD and
-1.47% on VSS on the final layout (run S5). That is the share of each rail's 2%
+drop, from its M9 straps to its cell rails, at 1.77% of the supply on VDD and
+0.76% on VSS on the final layout (run S6). That is the share of each rail's 2%
 budget that the block uses, so your grid, from the supply to the straps, must
-stay within 0.25 points on VDD and 0.53 points on VSS. The figures rest on the macros' power
+stay within 0.23 points on VDD and 1.24 points on VSS. The figures rest on the macros' power
 from their typical views and are estimates (section Estimates and limits).
 
 Clocks
@@ -273,19 +273,19 @@ pin, and ``clk`` and ``hclk`` carry the minimum and maximum clock tree path as
 arcs of their own.
 
 The table gives the insertion delays from ``clocks_slow.txt`` and
-``clocks_fast.txt`` of the views of the final layout (run F8); the same files come with
+``clocks_fast.txt`` of the views of the final layout (run F10); the same files come with
 every delivery. Each sink counts with the middle of its early and late
 arrival, and the figures include the 5% on-chip variation derate.
 
 ====== ========= ========== ======= ========= ========= =========
 Clock  Corner    Sinks      Count   Earliest  Mean      Latest
 ====== ========= ========== ======= ========= ========= =========
-clk    slow      registers  35,377  314.7     356.2     421.0
-clk    slow      macros     34      306.1     343.3     393.2
-clk    fast      registers  35,377  197.5     225.9     266.5
-clk    fast      macros     34      191.3     218.9     259.9
-hclk   slow      registers  115     73.4      80.9      88.4
-hclk   fast      registers  115     48.3      53.2      58.1
+clk    slow      registers  35,377  302.7     352.2     425.8
+clk    slow      macros     34      310.8     356.0     402.2
+clk    fast      registers  35,377  191.4     230.7     276.3
+clk    fast      macros     34      192.5     229.6     267.2
+hclk   slow      registers  115     72.4      79.2      86.3
+hclk   fast      registers  115     46.9      51.4      56.2
 ====== ========= ========== ======= ========= ========= =========
 
 The delays are in ps from the clock pin. Balance your tree so that the
@@ -319,6 +319,13 @@ reaches every flip-flop: the slow model gives it a setup time of about 2.8 ns
 to ``clk``, which the 5 ns period covers, so change it at least that long
 before the edge that must see it. In the functional mode hold ``scan_en`` and
 ``test_mode`` low.
+
+Each macro's clock passes a gate of its own, which its access opens in the
+functional mode and ``scan_en`` opens in scan shift. A scan test therefore
+clocks every macro with enables, addresses and data from the chains: the
+attribute buffer, the setup queue and the line-state table hold unknown
+contents afterwards. Reset the block after a scan test and write the
+line-state table again before any header uses it.
 
 Resets
 ------
@@ -496,17 +503,15 @@ point, the setup and hold slacks must agree: **a model's slack may be at most
 20 ps worse than the layout's (the model more pessimistic) and at most 10 ps
 better (the model more optimistic)**, and the model must time exactly the
 ports and clocks that the layout does. On the views of the final layout
-(run F8) the slow model is at most 17.0 ps more pessimistic and **13.8 ps more
-optimistic** than the layout, so the slow model fails this check at one
-port: the setup of ``attr_rreq_beat[1]`` against ``clk``, falling, where the
-model's slack is 761.1 ps and the layout's 747.2 ps at 80 ps and 20 fF. The
-port has over 700 ps of slack at any top, but do not take the slow model's
-setup arc of that port as exact. The models' writer sets that arc 12.7 ps
-below its own timing of the same path, before derates; the cause has not
-been found (see the run record The station fences in the release). On the
-views of F7 the slow model was at most 7.5 ps more optimistic. The fast model of F8 is at most 8.9 ps
-more pessimistic and 7.8 ps more optimistic, at the same port, and passes.
-The widest pessimistic gaps are the hold checks of a few inputs, where the
+(run F10) the slow model is at most 16.8 ps more pessimistic and 0.3 ps more
+optimistic than the layout, and the fast model at most 9.1 ps more
+pessimistic and 0.1 ps more optimistic, so both pass. The models' writer
+leaves the full adder's arc from one output to the other out of its setup
+tables, which made the slow model of release 1.1 13.8 ps optimistic at
+``attr_rreq_beat[1]``; the views now raise each setup table that the arc
+would lower (nine in the slow model of F10, by up to 14.8 ps, and ten in the
+fast one), by what the same session's timing of the port loses with the arc
+(see the run record The hand-off timing model on F8). The widest pessimistic gaps are the hold checks of a few inputs, where the
 models' writer takes a faster arc through a gate than OpenSTA does.
 
 Know these limits of the models:

@@ -10,83 +10,103 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-*The final layout of run F8 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges.*
+*The final layout of run F10 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges.*
 
 ## Status
 
-Release 1.1 is the tag `v1.1`, on commit `5479e9e`. The sign-off command
-passes the final layout: run S5, the whole `signoff run signoff/lpu.toml
---record` that `make signoff` ran on the layout that it rebuilt from a clean
-checkout of commit `3521bce` (run F8), gave **SIGNOFF PASS** with 27 checks
-and wrote [runs/signoff.csv](runs/signoff.csv). The project's own scripts
-pass on F8: scan shift through all 17 chains, the four-state run, the
-floorplan and scan check, utilization, SLVT share, skew and insertion
-delay, the flow check at both corners, and the bus plan with every segment
-positive and every station within its reach. One own check stays open, on
-the hand-off views rather than the layout: the read-back check of the slow
-timing view finds the view 13.8 ps more optimistic than the layout at one
-port, where it allows 10 ps. It stands in [signoff/pending](signoff/pending).
-`signoff run signoff/lpu.toml --release` (run R2) on F8, with that row in
-the pending list, gave SIGNOFF PASS with 28 checks, its record check
-among them (21 of 21 figures within their bounds of runs/signoff.csv). The
-command does not judge the project's own rows, so that verdict does not
-close the hand-off row.
+Release 1.2 is the tag `v1.2`. It recovers power and area at release
+1.1's outline, pins, clocks, constraints and limits: each macro's clock
+and the setup pipeline's stages now run behind clock gates, and the hold
+repair pads only the ends that miss hold. The RTL is frozen for release
+1.2 at commit `95ce3cf`, and the figures come from commit `2f5450d`, from
+which a clean clone built layout F10 and `make signoff
+SIGNOFF_ARGS=--record` ran the whole sign-off command on it (run S6):
+**SIGNOFF PASS** with 28 checks, the lock check judged (3 of 3 items), and
+the row in [runs/signoff.csv](runs/signoff.csv). The release run,
+`signoff run signoff/lpu.toml --release` on F10 after that row was
+committed (run R3), gave **SIGNOFF PASS** with 29 checks, its record check
+among them (21 of 21 figures within their bounds). Later commits change
+documents, the pending list, `runs/` and a script that reads sign-off
+results; a routed stage that was tried after F10 (run F11) was taken out
+again, so the flow is that of `2f5450d`. Timing through the SRAM macros rests on
+their typical-only views, derated by 10%, and is an estimate, as are power
+and static drop. See [runs/runs.rst](runs/runs.rst) and its record Release
+1.2.
 
-The figures come from commit `3521bce`, at which F8 was built and S5 ran;
-F8 is identical, stage by stage, to the trial layout T1. Later commits
-change documents, the pending list and `runs/`. The RTL is frozen at commit
-`e87e78b`. Timing through the SRAM macros rests on their typical-only
-views, derated by 10%, and is an estimate, as are power and static drop.
-See [runs/runs.rst](runs/runs.rst) and its record The station fences in the
-release. Release 1.0 (tag `v1.0`) is the earlier layout F7, on which two
-own scripts missed.
+Release 1.1 (tag `v1.1`, layout F8, runs S5 and R2) stays buildable: a
+clean clone of its tag rebuilt F8 with every stage database equal to F8's
+(run F8v). Release 1.0 is the tag `v1.0` (layout F7).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +24.7 ps, hold +6.3 ps, both modes at every corner (45 of 45 slack items) | S5 |
-| Fabric clock | 1250 ps | met (in the same slack check) | S5 |
-| Port budgets | per interface | met in the slack check | S5 |
-| Port registers near the mean clock | within 35.5 ps | 12.7 ps at `u_frag_output.stall` (clocks check, SS); 13.9 ps at the same register by the project's script (SS), 11.6 ps (FF) | S5, F8 |
-| Clock insertion and skew | (reported) | `clk` 388.4 ps mean arrival, 53.6 ps skew (clocks check, SS); the project's script reads 417.8 ps and 56.5 ps (SS), 262.5 ps and 41.2 ps (FF), `hclk` 111.2 ps and 1.4 ps (SS) | S5, F8 |
-| Slew, capacitance | 160 ps, Liberty limits | worst slew 141 ps at SS, no pin over | S5 |
-| Attribute read latency | at most 6 cycles | 6 | S5 bench |
-| Feedthrough latency | at most 4, equal for every bit | 3 | S5 bench |
-| Primitives a clock | at least 0.97 | 0.9921 | S5 bench |
-| Fragments a lane a clock | at least 0.97 | 1.0000 | S5 bench |
-| Full-slot primitives a clock | at least 0.121 | 0.1249 | S5 bench |
-| Size | about 85,000 cells, LANES 2 to 5 | 97,704 synthesized cells at LANES = 2 | S5 |
-| Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | die 530.55 x 106.11 um, 56,297 um2, 5.00:1 | S5 goals |
-| Utilization | 56% at the start | 55.9% from synthesis, 68.7% placed and routed | F8 |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | met | S5 |
-| Static drop | 2% a rail | VDD 1.75%, VSS 1.47% | S5 |
-| Power | (reported) | 255.2 mW at TT on the workload (estimate) | S5 |
-| SLVT share | at most 35% of cells | 17.9% | F8 |
-| DRC, LVS | no marker beyond a stock block's | drc passes on the 119 of 594 windows that the command judged (182,552 markers in 17 rules that stock blocks break too are not judged); LVS passes | S5 |
-| Bus plan | every segment positive | every segment positive, every station member within 50 um of its median | F8 |
-| Hand-off views | read back and agree with the layout | slow timing view 13.8 ps more optimistic than the layout at `attr_rreq_beat[1]` (10 ps allowed, open); the fast view passes (7.8 ps at the same port); the LEF, GDS and both SDC files read back | F8 |
+| Target | Specification or aim | F8 (release 1.1) | F10 (release 1.2) | Run |
+|---|---|---|---|---|
+| Power at TT on the workload | at most 191.4 mW (25% below F8) | 255.2 mW | **121.8 mW** (-52%) | S5, S6 |
+| Standard cells' power (power less macros) | at most 65.9 mW (15% below F8) | 77.5 mW | **60.9 mW** (-21%) | S5, S6 |
+| Placed cells | at most 134,800 (10% below F8) | 149,777 | **130,935** (-13%) | S5, S6 |
+| Macros' power | (reported) | 177.7 mW | 61.0 mW | S5, S6 |
+| Static drop | 2% a rail, with the cause of a change | VDD 1.75%, VSS 1.47% | VDD 1.77%, VSS 0.76% (see Open) | S5, S6 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +24.7 ps, hold +6.3 ps | setup +11.2 ps, hold +2.0 ps, both modes at every corner (45 of 45 slack items) | S5, S6 |
+| Fabric clock, port budgets | 1250 ps, per interface | met | met | S5, S6 |
+| Port registers near the mean clock | within 35.5 ps | 12.7 ps | 18.7 ps at `u_frag_output.frag_data[70]` (clocks check, SS); the project's script reads the same 18.7 ps (SS) and 17.7 ps (FF) | S6, F10 |
+| Clock insertion and skew (`clk`, SS) | (reported) | 388.4 ps mean, 53.6 ps skew | 392.8 ps mean, 65.3 ps skew; the project's script reads the same, and 250.3 ps and 52.5 ps at FF; `hclk` 107.1 ps and 0.8 ps | S6, F10 |
+| Slew, capacitance | 160 ps, Liberty limits | worst 141 ps | worst 135.9 ps at SS, no pin over | S6 |
+| Attribute read latency | at most 6 cycles | 6 | 6 | S6 bench |
+| Feedthrough latency | at most 4, equal for every bit | 3 | 3 | S6 bench |
+| Primitives, fragments, full-slot primitives a clock | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | 0.9921, 1.0000, 0.1249 | S6 bench |
+| Size | about 85,000 cells, LANES 2 to 5 | 97,704 synthesized | 98,064 synthesized at LANES = 2 | S6 |
+| Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | 530.55 x 106.11 um | the same, 56,297 um2, 5.00:1 | S6 goals |
+| Utilization | 56% at the start | 55.9%, 68.7% routed | 56.1% at the start, 66.6% routed | F10 |
+| SLVT share | at most 35% of cells | 17.9% | 11.0% | F10 |
+| Wire | (reported) | 1.872 m | 1.896 m | S5, S6 |
+| DRC, LVS | no marker beyond a stock block's | 0 judged markers on at least 288 of 594 windows (four draws) | 0 judged markers on at least 284 of 594 windows (four draws; on S6's, 190,134 markers in 17 rules that stock blocks break too are not judged); LVS passes | S6, D5 to D7 |
+| Bus plan | every segment positive, every station member within its reach | met | every segment positive; **one station member 59.5 um from its median** (reach 50 um, open) | F10 |
+| Hand-off views | read back and agree with the layout | slow view 13.8 ps optimistic (open) | both timing views agree (slow at most 16.8 ps pessimistic and 0.3 ps optimistic, fast 9.1 and 0.1); LEF, GDS and both SDC files read back | F10 |
 
-Closed on run S5: every check of the sign-off command (size, structure,
-design, the bench, placement, coverage, grid, equivalence, crossings, LVS,
-the rtl check, electrical, parasitics, slack, corners, macros, power, the
-static drop, gate-level simulation, DRC, mutants, exceptions, clocks,
-constrained, SDC, routing and the goals). The project's own scripts pass
-utilization, SLVT share, skew and insertion delay, the flow check at both
-corners, floorplan and scan (35,490 flops on 17 chains), scan shift, the
-four-state run and the bus plan, on F8.
+Closed on run S6: every check of the sign-off command (lock, size,
+structure, design, the bench, coverage, equivalence, crossings, grid, LVS,
+the rtl check, placement, electrical, parasitics, slack, corners, power,
+the static drop, macros, gate-level simulation, exceptions, clocks,
+constrained, SDC, mutants, DRC, routing and the goals). The project's own
+scripts pass on F10, run by `make signoff` beside S6: utilization, SLVT
+share, skew and insertion delay, the flow check at both corners, floorplan
+and scan, scan shift through all 17 chains, the four-state run and the
+hand-off views with every read-back check. The three power and area
+targets are met. Release 1.1's open items are closed: the hand-off model
+(the writer's dropped adder arc is put back into the setup tables, record
+The hand-off timing model on F8), the skew script's offset (it now takes
+each register's arrival midway between early and late, as sign-off does,
+record Clock arrival in the skew script), the VDD drop's rise on F8
+(traced to a clock leaf buffer on rails fed from one end, record Power and
+area breakdown) and the DRC windows of F8 (record DRC windows of the
+release 1.1 layout). The routed repair stages carry the names of what they
+do (repair, detour, detour2, upsize).
 
 Open:
 
-* The hand-off check of the slow timing view: the view times the setup of
-  `attr_rreq_beat[1]` (falling, against `clk`) 13.8 ps better than the
-  routed layout, where the check allows 10 ps. The port has over 700 ps of
-  slack. The view's writer sets that arc 12.7 ps below its own timing of
-  the same path before derates; the cause has not been found.
-* The project's skew script reads clock arrivals about 30 ps later than the
-  clocks check on the same layout (mean 417.8 against 388.4 ps at SS). Both
-  pass and name the same worst register, but the offset is not explained.
-* The static drop on VDD rose from 1.41% (F7) to 1.75% (F8), within the 2%
-  limit and the plan's margin of about 1.8%; the rise is not analysed.
-* The sign-off DRC judged 119 of the die's 594 windows.
+* The bus plan misses at one register, so `make signoff` ends with 9 of
+  its 10 own steps passed: `u_attr_buffer.rdata_east_valid`, the valid bit
+  of the read data bus's east station, lies 59.5 um from the station's
+  median, where the plan allows 50 um. Its load, the east output
+  station's load enable, pulls it east. Every segment of every bus is
+  positive. A fence for the station (run F9) left the layout unroutable,
+  and moving the register on the routed database cleared the bus plan on
+  a trial copy, but in the flow (run F11) missed hold at the fast corner
+  by 6.1 ps at the moved register,
+  whose clock arrives later from its new place; both were taken out. A
+  trial (E2) that follows the move with one more detour repair on the open
+  extractor's reading passed the flow check and the bus plan, and is the
+  next step; the sign-off command has not judged it. The row stands in
+  [signoff/pending](signoff/pending).
+* The static drop on VDD stays at 1.77%, within the 2% limit and just
+  under the plan's margin of about 1.8%: its worst point is still a
+  clock leaf buffer in the rows east of attribute group 7's last macro,
+  whose rails are fed from one end. The stacks or blockage that the
+  breakdown proposes are not in the flow.
+* DRC on F10 was judged on four draws (S6 and, alone, seeds 2 to 4 in runs
+  D5 to D7): at least 284 distinct windows of the die's 594, with no marker
+  in a judged rule. The other windows, about half the die, are unchecked.
+* The setup unit bench's locked file list lacks the clock-gate wrapper, so
+  its plain call is a listed miss; `make unit-setup` gives the full list
+  and passes (Verification, section Known limits).
 
 ## Documents
 
@@ -113,6 +133,7 @@ room (the layout takes several GB), or let make create it.
 | Command | Result |
 |---|---|
 | `make bench` | The ten testbench runs in Verilator, with the workload's figures |
+| `make unit-setup` | The setup unit's bench, with the clock-gate wrapper and its cell model in the file list |
 | `make synth` | The synthesized netlist, `build/synth/lpu.v` |
 | `make final` | The flow from floorplan to the final layout, a database and a DEF a stage |
 | `make gds` | The final GDS |
@@ -121,7 +142,7 @@ room (the layout takes several GB), or let make create it.
 | `make bus-plan` | The bus plan from the routed layout |
 | `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC for both modes and netlist |
 | `make handoff-selftest` | Each hand-off check run on a damaged copy of its view |
-| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S5 took 2 h 31 min after a 40 min build |
+| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S6 took 67 min after a 25 min build |
 | `make model` | The protocol models (outside CI) |
 | `make ci` | What CI runs |
 
@@ -130,7 +151,7 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants), synthesis, the flow at full size to the final layout, the flow
+coverage and mutants), the setup unit's bench, synthesis, the flow at full size to the final layout, the flow
 check, the floorplan and scan check, the early sign-off on the placed design,
 the scan shift and four-state runs, and equivalence of the final netlist with
 the RTL, and ends with a pass and fail count.
