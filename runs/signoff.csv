@@ -4,7 +4,7 @@ lpu,bench_frags_per_lane_clock,1
 lpu,bench_ft_latency,3
 lpu,bench_full_slot_prims_per_clock,0.1249
 lpu,bench_prims_per_clock,0.9921
-lpu,cell_area_um2,22142
+lpu,cell_area_um2,22142.2
 lpu,core_area_um2,53565
 lpu,die_area_um2,56296.7
 lpu,die_aspect,5
@@ -13,8 +13,8 @@ lpu,exceptions,10
 lpu,hold_slack_ns,0.002045
 lpu,max_delays_ns,0.709
 lpu,period_ns,0.709
-lpu,power_mw,121.826
-lpu,setup_slack_ns,0.011225
+lpu,power_mw,121.831
+lpu,setup_slack_ns,0.010815
 lpu,synth_cells,98064
 lpu,timed_endpoints,149477
-lpu,wire_length_um,1.89553e+06
+lpu,wire_length_um,1.8956e+06
