@@ -1,6 +1,7 @@
 # Repair of the detoured nets on the extracted routed layout
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routed.tcl
 if {![info exists repair_input]} {
   set repair_input 6_repair
   set repair_output 6_detour
@@ -26,17 +27,4 @@ repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
-global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $::env(PNR_DIR)/$repair_output.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-reroute_violations $::env(PNR_DIR)/$repair_output.drc.rpt
-check_placement
-save_stage $repair_output
-
-# Report the repaired layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/$repair_output.timing.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 >> $::env(PNR_DIR)/$repair_output.timing.rpt
+route_repaired_stage $repair_output

@@ -18,12 +18,12 @@ PNR_2_place = $(PNR_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
 PNR_3_cts = $(PNR_DIR)/2_place.odb flow/cts.tcl
 PNR_4_groute = $(PNR_DIR)/3_cts.odb flow/groute.tcl
 PNR_5_route = $(PNR_DIR)/4_groute.odb flow/route.tcl
-PNR_6_repair = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/repair.tcl flow/port_clocks.tcl
-PNR_6_detour = $(PNR_DIR)/6_repair.odb $(PNR_DIR)/6_repair.rcx.spef flow/detour.tcl
-PNR_6_detour2 = $(PNR_DIR)/6_detour.odb $(PNR_DIR)/6_detour.rcx.spef flow/detour2.tcl flow/detour.tcl
+PNR_6_repair = $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.rcx.spef flow/repair.tcl flow/port_clocks.tcl flow/routed.tcl
+PNR_6_detour = $(PNR_DIR)/6_repair.odb $(PNR_DIR)/6_repair.rcx.spef flow/detour.tcl flow/routed.tcl
+PNR_6_detour2 = $(PNR_DIR)/6_detour.odb $(PNR_DIR)/6_detour.rcx.spef flow/detour2.tcl flow/detour.tcl flow/routed.tcl
 PNR_6_upsize = $(PNR_DIR)/6_detour2.odb flow/upsize.tcl
-PNR_6_pull = $(PNR_DIR)/6_upsize.odb $(PNR_DIR)/6_upsize.rcx.spef flow/pull.tcl
-PNR_6_mend = $(PNR_DIR)/6_pull.odb $(PNR_DIR)/6_pull.rcx.spef flow/mend.tcl flow/detour.tcl
+PNR_6_pull = $(PNR_DIR)/6_upsize.odb $(PNR_DIR)/6_upsize.rcx.spef flow/pull.tcl flow/routed.tcl
+PNR_6_mend = $(PNR_DIR)/6_pull.odb $(PNR_DIR)/6_pull.rcx.spef flow/mend.tcl flow/detour.tcl flow/routed.tcl
 PNR_6_final = $(PNR_DIR)/6_mend.odb flow/final.tcl
 
 .PHONY: floorplan place cts groute route repair detour detour2 upsize pull mend final pnr FORCE

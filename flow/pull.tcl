@@ -8,6 +8,7 @@
 # the move costs and routes the touched nets again.
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routed.tcl
 load_stage 6_upsize 1
 run_hook pull
 
@@ -82,17 +83,4 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 2 {*}$::hold_repair_options
 detailed_placement
-global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $::env(PNR_DIR)/6_pull.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-reroute_violations $::env(PNR_DIR)/6_pull.drc.rpt
-check_placement
-save_stage 6_pull
-
-# Report the layout
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $::env(PNR_DIR)/6_pull.timing.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 >> $::env(PNR_DIR)/6_pull.timing.rpt
+route_repaired_stage 6_pull
