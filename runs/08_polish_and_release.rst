@@ -103,17 +103,17 @@ every station of the eight above holds its members within 10 um. Timing at
 global route improves, because the west fence puts the feedthrough's west
 clock gate beside its pins, which removes F6's worst path there:
 
-============================== ===================== =====================
-Figure (flow, at global route) F6's netlist, as built T1 with the fences
-============================== ===================== =====================
-Setup after placement (ps)     -129.6                -268.3
-Setup, hold (ps)               -38.2, +5.1           -9.3, +2.6
-Worst path                     ``ft_in_valid`` to    ``rdata_mid_data[7]``
-                               the west clock gate   to ``attr_rdata[7]``
-Overflow after the incremental 17,195                19,146
+============================== ======================= =====================
+Figure (flow, at global route) F6's netlist, as built  T1 with the fences
+============================== ======================= =====================
+Setup after placement (ps)     -129.6                  -268.3
+Setup, hold (ps)               -38.2, +5.1             -9.3, +2.6
+Worst path                     ``ft_in_valid`` to      ``rdata_mid_data[7]``
+                               the west clock gate     to ``attr_rdata[7]``
+Overflow after the incremental 17,195                  19,146
 route
-Stations beyond the reach      8                     0
-============================== ===================== =====================
+Stations beyond the reach      8                       0
+============================== ======================= =====================
 
 T1 then went through the ECO, touch-up, polish and final stages at four
 threads (the flow's default is five, so a rebuild at the default will not

@@ -7,7 +7,9 @@ it with the whole sign-off command. This record covers the one trial left
 open there (the east read station's fence, run F9), the layout F10, its
 whole sign-off run S6 with ``--record``, the hand-off views, the pull stage
 tried on F10's database (layout F11), the release run R3 on F10, the DRC
-draws on F10 and the rebuild of release 1.1 from its tag.
+draws on F10 and the rebuild of release 1.1 from its tag. F10 left the bus
+plan open; release 1.2 is layout F12, F10 with the pull and mend stages
+after it (record The pull and mend stages (layout F12)).
 Run V2, the sign-off command's whole run on L7 in a working folder, was cut
 off by a shutdown of the machine after 22 of its checks had reported, and
 its layout was lost with the machine's build folders; its partial figures
@@ -136,24 +138,24 @@ mutants); 29 of 30 mutants were caught, and all 20 in control logic.
 Targets
 -------
 
-=================================  =============  ===========  ===========  ========
-Figure                             Target         F8 (S5)      F10 (S6)     Change
-=================================  =============  ===========  ===========  ========
-``power_mw``                       at most 191.4  255.2        121.8        -52%
-``power_mw`` - ``macro_power_mw``  at most 65.9   77.5         60.9         -21%
-``macro_power_mw``                 (reported)     177.7        61.0         -66%
-``placed_cells``                   at most 134,800 149,777     130,935      -12.6%
-clock network (mW)                 (reported)     16.0         12.6
-registers (mW)                     (reported)     39.9         28.3
-combinational cells (mW)           (reported)     21.6         20.0
-leakage (mW)                       (reported)     4.7          4.6
-setup slack (ps)                   at least 0     +24.7        +11.2
-hold slack (ps)                    at least 0     +6.3         +2.0
-``clk`` mean arrival, skew (SS)    (reported)     388.4, 53.6  392.8, 65.3
-wire (m)                           (reported)     1.872        1.896
-VDD drop                           at most 2%     1.75%        1.77%
-VSS drop                           at most 2%     1.47%        0.76%
-=================================  =============  ===========  ===========  ========
+=================================  ===============  ===========  ===========  ========
+Figure                             Target           F8 (S5)      F10 (S6)     Change
+=================================  ===============  ===========  ===========  ========
+``power_mw``                       at most 191.4    255.2        121.8        -52%
+``power_mw`` - ``macro_power_mw``  at most 65.9     77.5         60.9         -21%
+``macro_power_mw``                 (reported)       177.7        61.0         -66%
+``placed_cells``                   at most 134,800  149,777      130,935      -12.6%
+clock network (mW)                 (reported)       16.0         12.6
+registers (mW)                     (reported)       39.9         28.3
+combinational cells (mW)           (reported)       21.6         20.0
+leakage (mW)                       (reported)       4.7          4.6
+setup slack (ps)                   at least 0       +24.7        +11.2
+hold slack (ps)                    at least 0       +6.3         +2.0
+``clk`` mean arrival, skew (SS)    (reported)       388.4, 53.6  392.8, 65.3
+wire (m)                           (reported)       1.872        1.896
+VDD drop                           at most 2%       1.75%        1.77%
+VSS drop                           at most 2%       1.47%        0.76%
+=================================  ===============  ===========  ===========  ========
 
 The figures of F10 come from S6's report, those of F8 from S5's (the record
 Power and area breakdown). The macro gates take 116.7 mW off the macros,

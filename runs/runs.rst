@@ -10,9 +10,10 @@ Release 1.0 is the tag ``v1.0``, on commit ``41e22f8``, and its layout is
 F7's, which runs S4 and R1 judged. Release 1.1 is the tag ``v1.1``, on commit ``5479e9e``, and
 its layout is F8's, with a fence at every station, which runs S5 and R2
 judged.
-Release 1.2 is the tag ``v1.2``, and its layout is F10's, with the macro and
-setup stage clock gates and the hold repair without padding, which runs S6
-and R3 judged.
+Release 1.2 is the tag ``v1.2``, and its layout is F12's: F10's, with the
+macro and setup stage clock gates and the hold repair without padding,
+which runs S6 and R3 judged, and the pull and mend stages after it, which
+runs S7 and R4 judged.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +518,53 @@ and R3 judged.
      - drc passes on each draw; at least 284 of 594 windows judged with S6
      - n/a
      - Release 1.2
+   * - F12
+     - 98,064 cells, clean checkout of e052fad (F10's flow with the pull and mend stages), four threads
+     - GDS, project's own scripts in ``make signoff``
+     - +15.2 (flow check)
+     - 0
+     - +2.0 (flow check)
+     - 20,441 at global route (as F10)
+     - 0 (router)
+     - 66.6%
+     - The pull and mend stages (layout F12)
+   * - S7
+     - layout of F12
+     - whole sign-off with --record, from ``make signoff``
+     - +10.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 28 checks; 121.8 mW, 130,938 placed cells; all ten own scripts pass
+     - n/a
+     - The pull and mend stages (layout F12)
+   * - F12r
+     - F12's databases to the route stage, flow of bf1e26e
+     - final, working clone
+     - as F12
+     - as F12
+     - as F12
+     - n/a
+     - every stage database has F12's MD5 sum
+     - n/a
+     - The pull and mend stages (layout F12)
+   * - R4
+     - layout of F12
+     - whole sign-off with --release
+     - +10.8 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 29 checks; record 21 of 21
+     - n/a
+     - The pull and mend stages (layout F12)
+   * - D8 to D16
+     - layout of F12
+     - sign-off drc alone, seeds 2 to 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes on each draw; at least 399 of 594 windows judged with S7
+     - n/a
+     - The pull and mend stages (layout F12)
