@@ -184,6 +184,17 @@ Layout review
        congestion.
      - Run S3 (three slew pins after the touch-ups); run K1 (electrical 13
        of 13 after the polish)
+   * - An unfenced station's register can be drawn past the bus plan's reach
+       by its load (the read data bus's east valid bit, 59.5 um from its
+       median), a fence for the station moved the whole placement and left
+       the layout unroutable, and a move on the routed layout timed on the
+       parasitics from before it hid a hold miss (-6.1 ps at the fast corner).
+     - medium
+     - A pull stage moves a station register that lies more than 45 um from
+       its median to 35 um from it, and a mend stage repairs the pulled
+       layout on its own extraction.
+     - Runs F9 and F11 (the fault); run S7 (bus plan and flow check pass,
+       SIGNOFF PASS)
    * - The bus plan counted cells that are not a station's registers, such as
        the write credit counters in the write ingress (192 um span).
      - low

@@ -256,7 +256,7 @@ whole die, your own grid must not run M9 straps across the block.
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
 drop, from its M9 straps to its cell rails, at 1.77% of the supply on VDD and
-0.76% on VSS on the final layout (run S6). That is the share of each rail's 2%
+0.76% on VSS on the final layout (run S7). That is the share of each rail's 2%
 budget that the block uses, so your grid, from the supply to the straps, must
 stay within 0.23 points on VDD and 1.24 points on VSS. The figures rest on the macros' power
 from their typical views and are estimates (section Estimates and limits).
@@ -273,16 +273,16 @@ pin, and ``clk`` and ``hclk`` carry the minimum and maximum clock tree path as
 arcs of their own.
 
 The table gives the insertion delays from ``clocks_slow.txt`` and
-``clocks_fast.txt`` of the views of the final layout (run F10); the same files come with
+``clocks_fast.txt`` of the views of the final layout (run F12); the same files come with
 every delivery. Each sink counts with the middle of its early and late
 arrival, and the figures include the 5% on-chip variation derate.
 
 ====== ========= ========== ======= ========= ========= =========
 Clock  Corner    Sinks      Count   Earliest  Mean      Latest
 ====== ========= ========== ======= ========= ========= =========
-clk    slow      registers  35,377  302.7     352.2     425.8
-clk    slow      macros     34      310.8     356.0     402.2
-clk    fast      registers  35,377  191.4     230.7     276.3
+clk    slow      registers  35,377  302.7     352.2     433.2
+clk    slow      macros     34      310.8     356.0     402.3
+clk    fast      registers  35,377  191.4     230.7     280.1
 clk    fast      macros     34      192.5     229.6     267.2
 hclk   slow      registers  115     72.4      79.2      86.3
 hclk   fast      registers  115     46.9      51.4      56.2
@@ -503,13 +503,13 @@ point, the setup and hold slacks must agree: **a model's slack may be at most
 20 ps worse than the layout's (the model more pessimistic) and at most 10 ps
 better (the model more optimistic)**, and the model must time exactly the
 ports and clocks that the layout does. On the views of the final layout
-(run F10) the slow model is at most 16.8 ps more pessimistic and 0.3 ps more
+(run F12) the slow model is at most 16.8 ps more pessimistic and 0.3 ps more
 optimistic than the layout, and the fast model at most 9.1 ps more
 pessimistic and 0.1 ps more optimistic, so both pass. The models' writer
 leaves the full adder's arc from one output to the other out of its setup
 tables, which made the slow model of release 1.1 13.8 ps optimistic at
 ``attr_rreq_beat[1]``; the views now raise each setup table that the arc
-would lower (nine in the slow model of F10, by up to 14.8 ps, and ten in the
+would lower (nine in the slow model of F12, by up to 14.8 ps, and ten in the
 fast one), by what the same session's timing of the port loses with the arc
 (see the run record The hand-off timing model on F8). The widest pessimistic gaps are the hold checks of a few inputs, where the
 models' writer takes a faster arc through a gate than OpenSTA does.

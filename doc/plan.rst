@@ -462,13 +462,17 @@ that each gate stands beside its macro's clock feed. The read data bus's
 cross-section and the lanes' stage gating (about 3 mW, with lanes valid in
 64 to 79% of cycles) were not taken up in this release.
 
-Release 1.2 (layout F10, run S6) takes the first four levers. It draws
+Release 1.2 (layout F12, run S7) takes the first four levers. It draws
 121.8 mW at TT on the workload, 61.0 mW of it in the macros and 60.9 mW in
-the standard cells, and places 130,935 cells, which meets the three aims.
-Setup slack fell from +24.7 to +11.2 ps and hold slack from +6.3 to
+the standard cells, and places 130,938 cells, which meets the three aims.
+Setup slack fell from +24.7 to +10.8 ps and hold slack from +6.3 to
 +2.0 ps, since the repairs no longer pad. The static drop on VDD stays at
 1.77%, set by a clock leaf buffer on rails fed from one end east of group
 7's last macro, as on F8; the grid's stacks there are the next lever for
-it. The read data bus's east station misses the bus plan's reach at its
-valid register (59.5 um against 50 um), and a fence for that station left
-the layout unroutable (run F9). The record Release 1.2 gives the figures.
+it. Its first layout, F10 (run S6), missed the bus plan's reach at the read
+data bus's east station's valid register (59.5 um against 50 um); a fence
+for that station left the layout unroutable (run F9), and two routed stages
+after the upsize stage, pull and mend, now move the register to 34.8 um
+from the station's median and repair the hold that the move costs. The
+records Release 1.2 and The pull and mend stages (layout F12) give the
+figures.
