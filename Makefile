@@ -21,16 +21,9 @@ model:
 	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
 
 # Setup unit bench
-# Its locked file list lacks the clock-gate wrapper and the gate's cell model, which setup has used since the stage
-# gates came in, so the list is given here in full.
-SETUP_UNIT_RTL = rtl/lpu_pkg.sv rtl/lpu_clock_gate.sv models/ICGx1_ASAP7_75t_R.sv rtl/lpu_setup.sv \
-  rtl/lpu_setup_assembly.sv rtl/lpu_setup_line.sv rtl/lpu_setup_point.sv rtl/lpu_setup_delay.sv \
-  rtl/lpu_setup_square.sv rtl/lpu_setup_multiplier.sv rtl/lpu_setup_divisor.sv rtl/lpu_divider.sv \
-  rtl/lpu_isqrt.sv rtl/lpu_stipple.sv
-
 .PHONY: unit-setup
 unit-setup:
-	$(MAKE) --no-print-directory -f tb/unit/setup.mk setup-all BUILD=$(BUILD) SETUP_RTL="$(SETUP_UNIT_RTL)"
+	$(MAKE) --no-print-directory -f tb/unit/setup.mk setup-all BUILD=$(BUILD)
 
 # Continuous integration: the function checks, the flow at full size, the
 # project's own layout checks and equivalence of the final netlist

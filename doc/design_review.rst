@@ -244,14 +244,14 @@ cases worked through it and the benches run on it.
      - Severity
      - Fix
      - Covered by
-   * - The setup unit bench's file list, which is locked with the testbench,
-       names neither the gate wrapper nor the gate's cell model, so its lint
-       and build stop on a missing module.
+   * - The setup unit bench's file list named neither the gate wrapper nor
+       the gate's cell model, so its lint and build stopped on a missing
+       module.
      - high
-     - The list is left as it is. ``make unit-setup`` runs the same lint,
-       seeds and self-test with the two files added on the command line.
-     - ``make unit-setup`` (lint clean, seeds 1 to 3 pass, both mutations
-       caught); the locked file list alone stays a listed miss
+     - The bench's own list now names both files, and ``make unit-setup``
+       calls the bench with that list, so the two calls agree.
+     - ``make -f tb/unit/setup.mk setup-all`` and ``make unit-setup`` (lint
+       clean, seeds 1 to 3 pass, both mutations caught)
    * - The line-state table's read gate is enabled through ``hdr_take``, a
        deep cone (credit compare, slot select of pending writes), and the
        gate's clock comes earlier than the macro's.

@@ -111,12 +111,6 @@ Known limits
   tested.
 * The macros' models are the project's own, with the LEF's pin names, and
   their timing is typical only, so every figure through them is an estimate.
-* The setup unit bench's file list, which is locked with the testbench,
-  lacks the clock-gate wrapper and the gate's cell model that setup has used
-  since its stage gates came in, so ``make -f tb/unit/setup.mk`` stops on a
-  missing module. ``make unit-setup``, which CI runs, gives the full list and
-  passes (lint, seeds 1 to 3, both mutations caught). The plain call stays a
-  miss.
 * The raster unit's lint (``make -C tb/unit -f raster.mk lint``) stops on a
   width warning at the setup queue's tail read (``tail_bank`` indexed by a
   6-bit pointer into 32 entries) in the released RTL as well. The index never
