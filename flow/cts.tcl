@@ -40,6 +40,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -no_inverters -max_skew 40
 
+# Keep repair off the spare flops, now that the tree has given them their leaves
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Find the port of a clock pin through buffers alone
 proc buffered_port {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {

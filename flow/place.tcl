@@ -10,6 +10,7 @@ set density 0.68
 # Place once for the scan stitch
 puts "flow: global placement for the scan stitch"
 global_placement -density $density
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # Buffer every port that does not already meet a lone buffer

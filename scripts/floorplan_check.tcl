@@ -228,6 +228,55 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $scan_flops scan flops, [dict size $chained] on chains"
 
+# Spare cells: fixed groups of 16 within reach of every register, about 1% of the cell area
+set spare_reach [expr {[info exists ::env(SPARE_REACH)] ? $::env(SPARE_REACH) : 25.0}]
+set spare_groups {}
+set spare_area 0.0
+set cell_area 0.0
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_fill $inst]} continue
+  set area [inst_area $inst]
+  set cell_area [expr {$cell_area + $area}]
+  set box [$inst getBBox]
+  set xy [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    dict lappend spare_groups $group $xy
+    set spare_area [expr {$spare_area + $area}]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      fail "spare cell [$inst getName] is not fixed"
+    }
+  } elseif {[regexp {^SDF|^DFF} [$master getName]]} {
+    lappend registers $xy
+  }
+}
+set centres {}
+dict for {group places} $spare_groups {
+  if {[llength $places] != 16} {
+    fail "spare group $group has [llength $places] cells, not 16"
+  }
+  lappend centres [list [expr {[tcl::mathop::+ {*}[lmap xy $places {lindex $xy 0}]] / [llength $places]}] \
+    [expr {[tcl::mathop::+ {*}[lmap xy $places {lindex $xy 1}]] / [llength $places]}]]
+}
+set farthest 0.0
+foreach xy $registers {
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot([lindex $xy 0] - [lindex $centre 0], [lindex $xy 1] - [lindex $centre 1]))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+set share [expr {100.0 * $spare_area / $cell_area}]
+puts [format "spares: %d groups, %.1f um2 (%.2f%% of the cells), farthest register %.1f um from a group" \
+  [dict size $spare_groups] $spare_area $share $farthest]
+if {$farthest > $spare_reach} {
+  fail [format "a register lies %.1f um from the nearest spare group, over %.1f" $farthest $spare_reach]
+}
+if {$share < 0.5 || $share > 2.0} {
+  fail [format "spare cells take %.2f%% of the cell area, not about 1%%" $share]
+}
+
 # Routing layers: signals on M1 to M7, supply pins on M9
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
