@@ -141,3 +141,33 @@ foreach center [lrange $strap_centers 1 end] {
 }
 puts "flow: [llength $filled_centers] M9 strap pairs, [expr {[llength $filled_centers] - [llength $strap_centers]}] of them filling gaps"
 set strap_centers $filled_centers
+
+# Keep each strap at most 0.64 um wide: the via stacks down to the rails take
+# the strap's width on M7, whose shapes may be no wider than that (M7.W.2).
+set strap_width 0.544
+set strap_spacing 1.4
+
+# Move each pair off the halo beside a macro, onto the rails beyond it
+# The rows stop 1 um short of a macro, so a strap over that band reaches no rail, and the macro row's rails beside
+# it are fed from their far end alone. On F12 a pair 0.8 um east of group 7's last macro left those rails fed over
+# 10.8 um from the east, the worst static drop of the die (1.77%).
+set pair_half [expr {$strap_width + $strap_spacing / 2}]
+set rail_gap 1.15
+set moved_centers {}
+foreach center $strap_centers {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macro_lx [expr {[$box xMin] / double($dbu)}]
+    set macro_ux [expr {[$box xMax] / double($dbu)}]
+    if {$center - $pair_half < $macro_ux + $rail_gap && $center + $pair_half > $macro_ux} {
+      puts [format "flow: strap pair at %.3f moved east of %s" $center [$inst getName]]
+      set center [expr {$macro_ux + $rail_gap + $pair_half}]
+    } elseif {$center + $pair_half > $macro_lx - $rail_gap && $center - $pair_half < $macro_lx} {
+      puts [format "flow: strap pair at %.3f moved west of %s" $center [$inst getName]]
+      set center [expr {$macro_lx - $rail_gap - $pair_half}]
+    }
+  }
+  lappend moved_centers $center
+}
+set strap_centers $moved_centers

@@ -17,10 +17,6 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_ring -grid core -layers {M8 M9} -widths {0.48 0.48} -spacings {0.2 0.2} -core_offsets {0.8 0.8}
 
 # Lay M9 strap pairs at the centres from the macro placement
-# Keep each strap at most 0.64 um wide: the via stacks down to the rails take
-# the strap's width on M7, whose shapes may be no wider than that (M7.W.2).
-set strap_width 0.544
-set strap_spacing 1.4
 foreach center $strap_centers {
   set offset [expr {$center - $core_lx - $strap_width - $strap_spacing / 2}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $core_width \
