@@ -120,6 +120,17 @@ foreach {name first} {near_west 0 near_east 4} {
   fence_station $name $registers $near_lx $near_ly [expr {$near_lx + $near_width}] [expr {$near_ly + $depth}]
 }
 
+# Hold the east read station's valid register within reach of its station
+# The register feeds the enable of the read output's clock gate at the east edge, and the timing-driven placer
+# shortens that path by pulling it about halfway there, 59.5 um from its station on run F10. A fence of its own,
+# 25 um east of the east near station, keeps it in reach, and the tree then gives it a leaf there.
+set valid_registers [station_registers {^u_attr_buffer[.](u_)?rdata_east_valid}]
+if {[llength $valid_registers]} {
+  set valid_lx [expr {$near_lx + $near_width + 25.0}]
+  set valid_ly [expr {$near_ly + round(($depth / 2 - 0.54) / $row_height) * $row_height}]
+  fence_station read_east_valid $valid_registers $valid_lx $valid_ly [expr {$valid_lx + 4.0}] [expr {$valid_ly + 1.08}]
+}
+
 # Put the descriptor stations between the pin channels of groups 2 and 3
 # The setup station is found from the inputs of the descriptor path, because its registers are the last stages
 # of a dozen delay lines and pipelines of different depths.
