@@ -84,7 +84,8 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=feedthrough"
+      "+test=feedthrough",
+      "+test=readback_reset"
     ]
   },
   "spec": "doc/interface.rst",
