@@ -22,7 +22,8 @@ Testbench runs
 
 The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator. Each run has a watchdog and ends with ``BENCH PASS``
-only if every check passed. The ten runs take about 7.4 s of simulation.
+only if every check passed. The first ten runs take about 7.4 s of
+simulation, and test=readback_reset about 1.2 s more.
 
 =================== ===========================================================
 Run                 Contents
@@ -42,7 +43,24 @@ test=core_reset     A core reset in mid-traffic with ``frag_ready`` low, and
 test=fabric_reset   A fabric reset in mid-traffic, in mid-readback and in a
                     table write's data phase, and a transfer in the first cycle
 test=feedthrough    Random words, latency 3 for every bit, data held
+test=readback_reset Table readbacks with core resets of 8 to 12 ``clk`` cycles
+                    before the request crosses, while the slave waits, near
+                    the answer and between readbacks, STATUS polled through
+                    half of them, at ``hclk`` 1.25, 7, 20 and 100 ns and one
+                    period from the seed (2 to 60 ns), three phases to ``clk``
+                    each; a watchdog of 32 ``hclk`` and 64 ``clk`` cycles on
+                    every transfer
 =================== ===========================================================
+
+test=readback_reset checks the behaviour that the fix of the status
+synchronizer is to give (a readback pending across a short core reset ends
+with ERROR, and STATUS bit 1 reads high for at least two ``hclk`` cycles after
+every core reset), so it fails on the current RTL, and the fix is expected
+later. With seed 1 it passes at 1.25 ns, sees bit 1 high in only one poll at
+7 ns, and hangs at 20, 44.4 and 100 ns in every phase, the first time as
+below. Until the fix, the sign-off command's bench check fails on this run::
+
+  ERROR cycle 9802 (6959187): hclk 20.000 ns, phase 0.217 ns, round 2 (reset near the answer, STATUS polled): watchdog: read of 8d0 still held after 700.0 ns (bound 32 hclk + 64 clk cycles, 685.4 ns), hreadyout 0; reset of 9 clk cycles, rst_n fell 23.82 ns after the readback was taken
 
 The workload prints the figures that the specification's limits read:
 
