@@ -19,8 +19,11 @@ module lpu_ahb_slave #(
   output logic        ahb_hresp,
 
   // Core status, in the core clock domain
-  input  logic        core_rst,
+  input  logic        core_reset_flag,
   input  logic        core_idle,
+
+  // Synchronized core reset, echoed back to the core
+  output logic        core_reset_seen,
 
   // Table write port
   output logic        table_wen,
@@ -49,9 +52,11 @@ module lpu_ahb_slave #(
   ) u_status_sync (
     .clk (hclk),
     .rst (1'b0),
-    .d   ({core_rst, core_idle}),
+    .d   ({core_reset_flag, core_idle}),
     .q   ({core_in_reset, core_idle_seen})
   );
+
+  assign core_reset_seen = core_in_reset;
 
   lpu_sync #(
     .WIDTH  (1),

@@ -43,12 +43,36 @@ module lpu_line_state #(
   logic        readback_ack;
   logic [31:0] readback_data;
   logic        idle_hold;
+  logic        reset_flag;
+  logic        reset_seen;
+  logic        reset_echo;
 
   // Register the idle term before it crosses, so that no glitch of the
   // combined idle signal can be sampled.
   always_ff @(posedge clk) begin
     idle_hold <= core_idle;
   end
+
+  // Hold a core reset until the fabric side has seen it. A reset of a few
+  // clk cycles can fall between two hclk edges, so the flag stays up after
+  // the reset until the slave's synchronized copy comes back.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_flag <= 1'b1;
+    end else if (reset_echo) begin
+      reset_flag <= 1'b0;
+    end
+  end
+
+  lpu_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_reset_echo_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (reset_seen),
+    .q   (reset_echo)
+  );
 
   lpu_ahb_slave #(
     .LANES (LANES)
@@ -65,8 +89,9 @@ module lpu_line_state #(
     .ahb_hrdata        (ahb_hrdata),
     .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hresp         (ahb_hresp),
-    .core_rst          (rst),
+    .core_reset_flag   (reset_flag),
     .core_idle         (idle_hold),
+    .core_reset_seen   (reset_seen),
     .table_wen         (table_wen),
     .table_waddr       (table_waddr),
     .table_wdata       (table_wdata),
