@@ -45,12 +45,33 @@ A core reset alone:
   no credit comes back for them) and returns no credit;
 * leaves the contents of the attribute buffer and the line-state table as
   they are, but after it the upstream owns all 128 slots and no credit is owed;
-* leaves the AHB-Lite port working. STATUS shows the core in reset, and a
-  table read answers with ERROR while the core is in reset.
+* leaves the AHB-Lite port working. STATUS bit 1 shows the reset as given
+  below, and a table read answers with ERROR while bit 1 is high.
 
 While the core reset is asserted the hold rules of the outputs do not apply:
 ``attr_rdata``, ``attr_cred_slot``, ``frag_data`` and ``ft_out_data`` can
 change while the reset is asserted, with their valid bits low.
+
+STATUS bit 1 shows every core reset, however short and whatever the period of
+``hclk``. The core sets a reset flag at the fourth rising edge of ``clk`` after
+``rst_n`` falls, where its registers take their reset values. Bit 1 is that
+flag synchronized into ``hclk`` by two stages, and the core clears the flag only
+once it has left reset and has seen bit 1 high through two stages on ``clk``.
+Bit 1 therefore:
+
+* rises at most three ``hclk`` cycles after the fourth ``clk`` edge after
+  ``rst_n`` falls;
+* stays high for at least two ``hclk`` cycles, and until the core has left
+  reset (E5) and has seen it;
+* falls at most three ``hclk`` cycles after the flag clears. The flag clears at
+  E6, or at the fourth ``clk`` edge after bit 1 rose if that is later, which
+  only a short reset with a slow ``hclk`` can give.
+
+Bit 1 is thus low again at most 5 ``clk`` cycles plus 6 ``hclk`` cycles after
+E1 at any ``hclk`` period. At the specified period of 1.25 ns the flag always
+clears at E6, and bit 1 is low at most 5 ``clk`` cycles plus 3 ``hclk`` cycles
+after E1. A core reset that starts while bit 1 is still high from the one
+before keeps it high throughout.
 
 Every clock gate is open while its domain's reset is asserted, so a reset
 reaches registers behind a closed gate (for example the fragment output bank
@@ -171,7 +192,7 @@ taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
 Address       Name   Access   Contents
 ============= ====== ======== =================================================
 0x000         ID     RO       0x4C50_0001 with LANES in bits 11:8 (0x4C50_0201)
-0x004         STATUS RO       Bit 0 idle, bit 1 core in reset, others zero
+0x004         STATUS RO       Bit 0 idle, bit 1 core reset, others zero
 0x800 + 8v    TABLE  RW       Entry v (0 to 63), bits 31:0
 0x804 + 8v    TABLE  RW       Entry v, bits 63:32
 ============= ====== ======== =================================================
@@ -184,16 +205,18 @@ then completes with the word. Subword reads return the whole word.
 
 Idle (STATUS bit 0) is high when the core holds no header (an open strip or
 list counts as held), no primitive, no descriptor, no fragment, no attribute
-beat in its write path and no attribute read or release in flight. Both STATUS bits are synchronized into
-``hclk``, so they lag the core by up to three ``hclk`` cycles.
+beat in its write path and no attribute read or release in flight. It is
+synchronized into ``hclk``, so it lags the core by up to three ``hclk`` cycles.
+Bit 1 is high from shortly after a core reset starts until shortly after the
+core has left it, with the bounds given in section Core reset. After a core
+reset, wait for bit 1 to fall before you read the table.
 
 These transfers get the two-cycle ERROR response and have no effect: any
 address not in the table above, a write to ID or STATUS, a transfer wider
 than 32 bits (``ahb_hsize`` above 2), a transfer whose address is not aligned
-to its size, and a table read while the core is in reset or that a core reset
-interrupts. The slave judges the core's reset by the same synchronized copy as
-STATUS bit 1. ``ahb_hrdata`` is zero except in the last data-phase cycle of a
-read with an OKAY response.
+to its size, a table read taken while STATUS bit 1 is high, and a table read
+still pending when bit 1 rises. ``ahb_hrdata`` is zero except in the last
+data-phase cycle of a read with an OKAY response.
 
 A table write never waits for the core. Change an entry only while no header
 in flight uses its version, for example by moving to a new version or by
