@@ -295,10 +295,10 @@ pin, or use the timing models, which do that arithmetic for you.
 The two clocks are asynchronous to each other: declare them so at the top
 (``set_clock_groups -asynchronous``), and time no path between them. Inside the
 block the table readback's request and acknowledge, with its address and data,
-and the two STATUS bits cross between the clocks through two-flop
-synchronizers; the block bounds each crossing path to one core period, so the
-held address and data settle well before the synchronized strobe reads them,
-and checks no hold between the clocks. The line-state table is written on
+the two STATUS bits and the echo of STATUS bit 1 back to ``clk`` cross between
+the clocks through two-flop synchronizers; the block bounds each crossing path
+to one core period, so the held address and data settle well before the
+synchronized strobe reads them, and checks no hold between the clocks. The line-state table is written on
 ``hclk`` and read on ``clk``, and the interface specification's rule covers
 that crossing: change an entry only while no header in flight uses its
 version.
@@ -362,6 +362,14 @@ the registers at the third, while it ends as soon as ``hresetn`` rises.
 The slave takes a transfer whose address phase is in the first cycle after
 ``hresetn`` rises.
 
+The fabric reset does not reset the STATUS synchronizer or the core's reset
+flag behind STATUS bit 1. A core reset that meets a fabric reset therefore
+still reads as bit 1 high after ``hresetn`` rises, and the flag clears as soon
+as ``hclk`` has carried it across, whether ``hresetn`` is low or not. The flag
+needs ``hclk`` edges to clear. While ``hclk`` is stopped it stays set, which
+holds up nothing in the core, and bit 1 shows the reset once ``hclk`` runs
+again.
+
 One domain alone
 ~~~~~~~~~~~~~~~~
 
@@ -380,11 +388,16 @@ reset alone does this at the ports:
   of the attribute buffer and of the line-state table stay as they were.
 * After the reset no fragment, read word, credit or feedthrough word leaves
   until new traffic causes it.
-* The AHB-Lite port keeps working. STATUS bit 1 shows the core in reset, up
-  to three ``hclk`` cycles late through its synchronizer; a table read
-  answers with the two-cycle ERROR response while the core is in reset, and a
-  table read in flight when it starts ends with ERROR. Table writes, ID and
-  STATUS complete as usual.
+* The AHB-Lite port keeps working. STATUS bit 1 rises at most three ``hclk``
+  cycles after the core's registers are reset, and stays high for at least
+  two ``hclk`` cycles and until the core has left reset and seen it. Every
+  core reset shows this way, however short, so the minimum core reset stays 8
+  ``clk`` cycles at any ``hclk`` period. The interface specification, section
+  Core reset, bounds the time until bit 1 falls (5 ``clk`` plus 3 ``hclk``
+  cycles after E1 at 1.25 ns). A table read taken while bit 1 is high gets
+  the two-cycle ERROR response, and one still pending when bit 1 rises ends
+  with ERROR, so wait for bit 1 to fall before you read the table after a
+  core reset. Table writes, ID and STATUS complete as usual.
 
 A fabric reset alone does this at the ports:
 
