@@ -52,15 +52,59 @@ test=readback_reset Table readbacks with core resets of 8 to 12 ``clk`` cycles
                     every transfer
 =================== ===========================================================
 
-test=readback_reset checks the behaviour that the fix of the status
-synchronizer is to give (a readback pending across a short core reset ends
-with ERROR, and STATUS bit 1 reads high for at least two ``hclk`` cycles after
-every core reset), so it fails on the current RTL, and the fix is expected
-later. With seed 1 it passes at 1.25 ns, sees bit 1 high in only one poll at
-7 ns, and hangs at 20, 44.4 and 100 ns in every phase, the first time as
-below. Until the fix, the sign-off command's bench check fails on this run::
+test=readback_reset checks that a readback pending across a short core reset
+ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
+every core reset. It passes with seeds 1 to 16. On the RTL before the core
+reset flag (next section) it failed, and the sign-off command's bench check
+failed with it, first on this line::
 
   ERROR cycle 9802 (6959187): hclk 20.000 ns, phase 0.217 ns, round 2 (reset near the answer, STATUS polled): watchdog: read of 8d0 still held after 700.0 ns (bound 32 hclk + 64 clk cycles, 685.4 ns), hreadyout 0; reset of 9 clk cycles, rst_n fell 23.82 ns after the readback was taken
+
+Readback across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table read crosses to ``clk`` as a request and comes back as an
+acknowledge. The core side serves a request on its rising edge and never
+serves one that was high across its reset. The slave drops a pending request
+and answers ERROR when it sees the core reset through STATUS bit 1.
+
+A core reset can be as short as 8 ``clk`` cycles. The status synchronizer
+used to sample the reset branch (``u_core_reset_tree.branch_stage``) straight
+into ``hclk``, so with ``hclk`` slower than about 7 ns it could miss a reset.
+A readback pending across a missed reset then hung with ``ahb_hreadyout``
+low.
+
+The line state now holds each core reset in a flag (``reset_flag``). The flag
+is set while the reset branch is high and cleared only when bit 1 has come
+back through a two-stage synchronizer on ``clk`` (``u_reset_echo_sync``). The
+status synchronizer samples the flag in place of the reset branch. This is
+enough at any clock ratio:
+
+* The flag cannot clear before the core has left reset, and it clears only
+  on an echo of bit 1 high. Once the flag is set, bit 1 can rise only by
+  sampling it. An echo left from the previous reset can therefore clear a new
+  flag only if bit 1 stayed high from before the new reset began. Either way
+  bit 1 is high across the new reset and falls only after the flag clears.
+* A readback pending when bit 1 rises ends with ERROR, and its request falls
+  one ``hclk`` cycle later. No table read is taken while bit 1 is high, so no
+  readback can be pending across a reset without bit 1 rising.
+* The next request rises only after bit 1 has fallen, which is after the flag
+  has cleared at E6 or later. The core side therefore sees the request low
+  after its reset and serves the next one as usual.
+
+test=readback_reset, seed 1, over its 15 blocks of ``hclk`` period and phase:
+
+================================ ================= =================
+Result                           Previous RTL      With the flag
+================================ ================= =================
+Blocks passed                    3 (1.25 ns)       15
+Readbacks hung                   9 (20 ns and up)  0
+Resets missed by STATUS polls    6                 0
+Errors                           16                0
+================================ ================= =================
+
+With the flag, seed 1 gave 120 core resets, 255 table reads with OKAY and 75
+with ERROR, and 402 STATUS polls of which 103 read bit 1 high.
 
 The workload prints the figures that the specification's limits read:
 
@@ -80,20 +124,40 @@ lanes.
 Coverage and mutants
 --------------------
 
-The runs together cover more than 90% of the RTL's lines and branches. The
-sign-off command's mutant check passes: of the mutants drawn over all modules
-and in control logic, every one that changes a port is caught except those
+The sign-off command's function checks pass on the RTL with the core reset
+flag:
+
+============================ ==================================================
+Check                        Result
+============================ ==================================================
+Line coverage                100% (1,275 of 1,275)
+Branch coverage              97.5% (471 of 483)
+Mutants over all modules     29 of 30 caught (96.7%), one more proved
+                             equivalent and one set aside
+Mutants in control logic     20 of 20 caught
+============================ ==================================================
+
+Of the mutants drawn, every one that changes a port is caught except those
 listed here, and each was answered with a test where a test at the ports can
 see it.
 
 =========================================== ==================================
 Surviving mutant                            Why no test at the ports sees it
 =========================================== ==================================
-Reset value of the readback's request       The fabric side drops the request
-state (``lpu_readback``)                    within five core cycles of a core
-                                            reset, and the shortest core reset
-                                            lasts ten, so the request is always
-                                            low at the release
+Reset value of the readback's request       With a slow ``hclk`` the request
+state (``lpu_readback``)                    can still be high when a short core
+                                            reset ends, and the mutant serves
+                                            it, in most rounds of
+                                            test=readback_reset from 7 ns up.
+                                            The flag rises at least 12 ``clk``
+                                            cycles before the stale acknowledge
+                                            and crosses to ``hclk`` the same
+                                            way, so the slave sees bit 1 first
+                                            and answers ERROR. It issues no new
+                                            request until that acknowledge has
+                                            fallen. Every run and seeds 1 to 16
+                                            of test=readback_reset print the
+                                            same log as the RTL's
 Table write clock inverted                  The write registers change on the
 (``lpu_regfile_64x64``)                     rising edge, so the write lands half
                                             a cycle early with the same data;
@@ -123,10 +187,15 @@ to the north edge, a missing layout).
 Known limits
 ------------
 
-* A readback pending across a core reset of the minimum length could hang if
-  ``hclk`` ran slower than about 7 ns, because the status synchronizer could
-  miss a short core reset. The specified ``hclk`` is 1.25 ns, so this is not
-  tested.
+* Layout F12 has no core reset flag. Its netlist no longer matches the RTL,
+  so the sign-off checks equiv, rtl, gatesim and crossings cannot pass on F12,
+  and none of them was run on it. They wait for a layout that carries the
+  flag. The crossing check, which reads only the layout's netlist,
+  was run on the synthesized netlist written out as an unplaced DEF. Every
+  crossing matches its entry there, and the crossing list from before the
+  flag fails on the two new crossings. The structure check on that netlist
+  fails only on the 17 scan inputs and outputs, which only the layout
+  connects.
 * The macros' models are the project's own, with the LEF's pin names, and
   their timing is typical only, so every figure through them is an estimate.
 * The raster unit's lint (``make -C tb/unit -f raster.mk lint``) stops on a
