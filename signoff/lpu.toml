@@ -48,8 +48,13 @@ reason = "readback acknowledge, held high until the request falls"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_tree.branch_stage", "u_line_state.idle_hold"]
-reason = "status bits, core in reset and core idle, each straight from a register"
+from = ["u_line_state.reset_flag", "u_line_state.idle_hold"]
+reason = "status bits, the core reset flag and core idle, each straight from a register; the flag holds a core reset until its echo has come back"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_state.u_ahb_slave.u_status_sync.sync_stage[3]"]
+reason = "echo of STATUS bit 1 into clk, from the status synchronizer's last stage of the reset flag, which stays high until the flag clears"
 
 [[crossing]]
 scheme = "qualified"
