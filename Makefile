@@ -12,6 +12,7 @@ all:
 -include tools/pnr.mk
 -include tb/bench.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include tb/scan/scan.mk
 -include scripts/bus_plan.mk
 -include flow/handoff.mk
@@ -30,6 +31,8 @@ unit-setup:
 CI_DIR = $(BUILD)/ci
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG ?= signoff/lpu.toml
+SIGNOFF_LAYOUT ?= $(PNR_DIR)
 CI_STEPS = function unit-setup synth final flow-check floorplan-check early scan-shift xcheck equivalence
 
 .PHONY: ci ci-function ci-early ci-floorplan-check
@@ -76,7 +79,7 @@ signoff-run:
 	@mkdir -p $(BUILD)
 	@passed=0; failed=0; \
 	echo "signoff: the sign-off command, whole, beside the project's own scripts; its report follows them"; \
-	signoff run signoff/lpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(SIGNOFF_LAYOUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 & command=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  case $$step in \
