@@ -52,5 +52,5 @@ ECO_SIGNOFF_VARS = SIGNOFF_CONFIG=signoff/lpu_eco.toml SIGNOFF_LAYOUT=$(ECO_DIR)
   SCAN_NETLIST=$(ECO_DIR)/lpu_final.v BUS_PLAN_PLACED=$(ECO_BASE_PNR)/2_place.def FLOW_CHECK_STAGE=6_final \
   FLOW_CHECK_DRC=$(ECO_DIR)/eco_route.drc.rpt HANDOFF_DIR=$(BUILD)/handoff_eco
 .PHONY: signoff-eco
-signoff-eco: eco
+signoff-eco: eco synth
 	@$(MAKE) --no-print-directory signoff-run $(ECO_SIGNOFF_VARS)
