@@ -18,7 +18,11 @@ set dbu [$block getDbUnitsPerMicron]
 # The core reset flag of the readback fix is held in the spare flop flag and read through an inverter, the fabric's
 # copy of it comes back through the flops echo0 and echo1, and an OAI21 sets the flag on the reset and clears it on
 # the echo. Every flop keeps its data's polarity, as the synthesized fix does.
+# A spare buffer also delays the data of one write ingress register, whose hold the release's layout missed by
+# 1.7 ps at the fast corner on sign-off's parasitics: the router's two-corner session timed that input port path
+# from the slow corner's clock arrival, and its repair saw the path meet.
 set slave u_line_state.u_ahb_slave
+set pending_register "u_attr_buffer.u_write_ingress.wr_pending\\\[23\\\]\$_DFF_P_"
 set status_stage "$slave.u_status_sync.sync_stage\\\[1\\\]\$_DFF_P_"
 set patch [list \
   [list take flag flop $status_stage] \
@@ -40,7 +44,11 @@ set patch [list \
   [list connect flag_read/A flag/QN] \
   [list connect $status_stage/D new:u_line_state.reset_flag_status] \
   [list connect flag_read/Y $status_stage/D] \
-  [list name flag/QN u_line_state.reset_flag]]
+  [list name flag/QN u_line_state.reset_flag] \
+  [list take hold_delay buf $pending_register] \
+  [list connect hold_delay/A $pending_register/D] \
+  [list connect $pending_register/D new:u_attr_buffer.u_write_ingress.wr_pending_hold] \
+  [list connect hold_delay/Y $pending_register/D]]
 
 # Find the free spares of each kind
 set free {}
