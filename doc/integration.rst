@@ -390,9 +390,11 @@ reset alone does this at the ports:
   until new traffic causes it.
 * The AHB-Lite port keeps working. STATUS bit 1 rises at most three ``hclk``
   cycles after the core's registers are reset, and stays high for at least
-  two ``hclk`` cycles and until the core has left reset and seen it. Every
-  core reset shows this way, however short, so the minimum core reset stays 8
-  ``clk`` cycles at any ``hclk`` period. The interface specification, section
+  two ``hclk`` cycles and until the core has left reset. A reset that starts
+  while bit 1 is still high from the one before can show as a shorter high or
+  within the earlier one's high, as the interface specification says in
+  section Core reset. Every core reset shows, however short, so the minimum
+  core reset stays 8 ``clk`` cycles at any ``hclk`` period. The interface specification, section
   Core reset, bounds the time until bit 1 falls (5 ``clk`` plus 3 ``hclk``
   cycles after E1 at 1.25 ns). A table read taken while bit 1 is high gets
   the two-cycle ERROR response, and one still pending when bit 1 rises ends

@@ -55,23 +55,33 @@ change while the reset is asserted, with their valid bits low.
 STATUS bit 1 shows every core reset, however short and whatever the period of
 ``hclk``. The core sets a reset flag at the fourth rising edge of ``clk`` after
 ``rst_n`` falls, where its registers take their reset values. Bit 1 is that
-flag synchronized into ``hclk`` by two stages, and the core clears the flag only
-once it has left reset and has seen bit 1 high through two stages on ``clk``.
-Bit 1 therefore:
+flag synchronized into ``hclk`` by two stages, and the core clears the flag
+once it has left reset and its own two-stage copy of bit 1 on ``clk`` is high.
+
+For a core reset that starts while bit 1 is low, bit 1:
 
 * rises at most three ``hclk`` cycles after the fourth ``clk`` edge after
   ``rst_n`` falls;
 * stays high for at least two ``hclk`` cycles, and until the core has left
-  reset (E5) and has seen it;
+  reset (E5);
 * falls at most three ``hclk`` cycles after the flag clears. The flag clears at
-  E6, or at the fourth ``clk`` edge after bit 1 rose if that is later, which
-  only a short reset with a slow ``hclk`` can give.
+  E6, or at the third or fourth ``clk`` edge after bit 1 rose if that is later,
+  which only a short reset with a slow ``hclk`` can give.
 
-Bit 1 is thus low again at most 5 ``clk`` cycles plus 6 ``hclk`` cycles after
-E1 at any ``hclk`` period. At the specified period of 1.25 ns the flag always
-clears at E6, and bit 1 is low at most 5 ``clk`` cycles plus 3 ``hclk`` cycles
-after E1. A core reset that starts while bit 1 is still high from the one
-before keeps it high throughout.
+A core reset that starts while bit 1 is still high from the one before can
+have its flag cleared by the copy of the earlier one, because the core cannot
+tell the two apart. Bit 1 then stays high across both resets, or falls for one
+to three ``hclk`` cycles and is high again for as little as one ``hclk``
+cycle, or falls for good after being high through the new reset's start.
+
+In every case bit 1 is high at some time between a core reset's start and three
+``hclk`` cycles after its fourth ``clk`` edge, and it is low again at most 5
+``clk`` cycles plus 6 ``hclk`` cycles after E1 of the last core reset, at any
+``hclk`` period. At the specified period of 1.25 ns and a single core reset the
+flag always clears at E6, and bit 1 is low at most 5 ``clk`` cycles plus 3
+``hclk`` cycles after E1. The slave takes no table read while bit 1 is high,
+so a table read is never pending across a core reset without ending with
+ERROR.
 
 Every clock gate is open while its domain's reset is asserted, so a reset
 reaches registers behind a closed gate (for example the fragment output bank
@@ -208,8 +218,9 @@ list counts as held), no primitive, no descriptor, no fragment, no attribute
 beat in its write path and no attribute read or release in flight. It is
 synchronized into ``hclk``, so it lags the core by up to three ``hclk`` cycles.
 Bit 1 is high from shortly after a core reset starts until shortly after the
-core has left it, with the bounds given in section Core reset. After a core
-reset, wait for bit 1 to fall before you read the table.
+core has left it, with the bounds and the case of back-to-back resets given in
+section Core reset. After a core reset, wait for bit 1 to fall before you read
+the table; a table read that still meets a core reset ends with ERROR.
 
 These transfers get the two-cycle ERROR response and have no effect: any
 address not in the table above, a write to ID or STATUS, a transfer wider

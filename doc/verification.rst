@@ -84,7 +84,10 @@ enough at any clock ratio:
   on an echo of bit 1 high. Once the flag is set, bit 1 can rise only by
   sampling it. An echo left from the previous reset can therefore clear a new
   flag only if bit 1 stayed high from before the new reset began. Either way
-  bit 1 is high across the new reset and falls only after the flag clears.
+  bit 1 is high at some time after the new reset starts. It can then dip and
+  come back for a single ``hclk`` cycle, as the interface specification now
+  says (section Core reset), but it is high whenever a readback could be
+  pending across the reset.
 * A readback pending when bit 1 rises ends with ERROR, and its request falls
   one ``hclk`` cycle later. No table read is taken while bit 1 is high, so no
   readback can be pending across a reset without bit 1 rising.
