@@ -304,3 +304,53 @@ cases worked through it and the benches run on it.
      - low
      - The plan's memories and clock sections now describe the gates.
      - Design plan, Memories and Clocks, resets and scan
+
+Review of the core reset flag for release 1.3.1
+-----------------------------------------------
+
+The change that holds a core reset in a flag until the fabric side has seen
+it was reviewed from the interface specification and the change alone, with
+a cycle model of the flag's loop over ``hclk`` periods of 1.25 to 100 ns,
+phases, reset lengths and gaps. No hang and no wrong read data were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A core reset that starts while bit 1 is still high from the one before
+       can have its flag cleared by the earlier reset's echo, so bit 1 shows
+       it for a single ``hclk`` cycle (for example at ``hclk`` 6.5 ns, a reset
+       of 8 cycles starting between the fifth and sixth ``clk`` edge after the
+       earlier one's E6). The specification said at least two cycles.
+     - medium
+     - The interface specification (Core reset) now says what bit 1 shows for
+       back-to-back resets. The logic is kept: a table read in the gap still
+       ends with ERROR. Holding the flag until the echo of a later sample
+       needs an epoch register on ``hclk`` too, and every spare flop hangs
+       on the ``clk`` tree, so the metal fix can't carry it.
+     - test=readback_reset_pair
+   * - Bit 1 can fall for one to three ``hclk`` cycles during a core reset that
+       starts while it is still high from the one before, also at 1.25 ns,
+       where the specification said it stays high throughout.
+     - low
+     - The interface specification (Core reset) now gives the dip.
+     - test=readback_reset_pair
+   * - The specification gave the fourth ``clk`` edge after bit 1 rose as the
+       flag's clearing edge, where the logic clears it at the third, or the
+       fourth when the first sample is missed.
+     - note
+     - Reworded to the third or fourth edge.
+     - Interface specification, Core reset
+   * - The new crossing (bit 1 into ``clk``) and the moved one (the flag into
+       ``hclk``) need their constraints and scheme, and scan must not break
+       them.
+     - note
+     - Both are in the sign-off configuration's crossing list as
+       synchronisers, and the paths between the clocks keep their bound of
+       one core period.
+     - Crossings and slack checks of the release 1.3.1 sign-off run, scan
+       shift run on its layout
