@@ -85,7 +85,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=feedthrough",
-      "+test=readback_reset"
+      "+test=readback_reset",
+      "+test=readback_reset_pair"
     ]
   },
   "spec": "doc/interface.rst",
