@@ -23,34 +23,42 @@ Testbench runs
 The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator. Each run has a watchdog and ends with ``BENCH PASS``
 only if every check passed. The first ten runs take about 7.4 s of
-simulation, and test=readback_reset about 1.2 s more.
+simulation, and test=readback_reset about 1.2 s more. test=readback_reset_pair
+took 3.3 s on a busy machine, where test=readback_reset took 1.7 s.
 
-=================== ===========================================================
-Run                 Contents
-=================== ===========================================================
-test=workload       The sustained workload and its figures, the rate after a
-                    long line, list segments, two- to seven-beat slots, small
-                    sprites and short wide lines
-test=shapes (two)   Strips, lists, points, wide, antialiased and stippled
-                    lines, sprites, clipping at every edge, null primitives
-test=ready (two)    ``frag_ready`` at random every cycle, loss and duplication
-test=attr           Read and write on one beat, each group starved by reads,
-                    full write buffers, STATUS with reads alone in flight
-test=ahb            Table writes and readback, subword writes, ID, STATUS
-                    while the lanes walk, every ERROR case
-test=core_reset     A core reset in mid-traffic with ``frag_ready`` low, and
-                    the first transfer on every core port at the release edge
-test=fabric_reset   A fabric reset in mid-traffic, in mid-readback and in a
-                    table write's data phase, and a transfer in the first cycle
-test=feedthrough    Random words, latency 3 for every bit, data held
-test=readback_reset Table readbacks with core resets of 8 to 12 ``clk`` cycles
-                    before the request crosses, while the slave waits, near
-                    the answer and between readbacks, STATUS polled through
-                    half of them, at ``hclk`` 1.25, 7, 20 and 100 ns and one
-                    period from the seed (2 to 60 ns), three phases to ``clk``
-                    each; a watchdog of 32 ``hclk`` and 64 ``clk`` cycles on
-                    every transfer
-=================== ===========================================================
+======================== ===========================================================
+Run                      Contents
+======================== ===========================================================
+test=workload            The sustained workload and its figures, the rate after a
+                         long line, list segments, two- to seven-beat slots, small
+                         sprites and short wide lines
+test=shapes (two)        Strips, lists, points, wide, antialiased and stippled
+                         lines, sprites, clipping at every edge, null primitives
+test=ready (two)         ``frag_ready`` at random every cycle, loss and duplication
+test=attr                Read and write on one beat, each group starved by reads,
+                         full write buffers, STATUS with reads alone in flight
+test=ahb                 Table writes and readback, subword writes, ID, STATUS
+                         while the lanes walk, every ERROR case
+test=core_reset          A core reset in mid-traffic with ``frag_ready`` low, and
+                         the first transfer on every core port at the release edge
+test=fabric_reset        A fabric reset in mid-traffic, in mid-readback and in a
+                         table write's data phase, and a transfer in the first cycle
+test=feedthrough         Random words, latency 3 for every bit, data held
+test=readback_reset      Table readbacks with core resets of 8 to 12 ``clk`` cycles
+                         before the request crosses, while the slave waits, near
+                         the answer and between readbacks, STATUS polled through
+                         half of them, at ``hclk`` 1.25, 7, 20 and 100 ns and one
+                         period from the seed (2 to 60 ns), three phases to ``clk``
+                         each; a watchdog of 32 ``hclk`` and 64 ``clk`` cycles on
+                         every transfer
+test=readback_reset_pair Pairs of core resets of 8 to 12 ``clk`` cycles, the second
+                         starting from the first edge of ``clk`` after the first's
+                         release to after STATUS bit 1 has fallen, at ``hclk`` 1.25,
+                         6.5, 20 and 100 ns with three to six phases each; STATUS
+                         polled every cycle through each pair, and table readbacks
+                         back to back through every third gap; the short case at
+                         6.5 ns. Fails at 1.25 ns (see below)
+======================== ===========================================================
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
@@ -108,6 +116,112 @@ Errors                           16                0
 
 With the flag, seed 1 gave 120 core resets, 255 table reads with OKAY and 75
 with ERROR, and 402 STATUS polls of which 103 read bit 1 high.
+
+Back-to-back core resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that starts while STATUS bit 1 is still high from the one before
+can have its flag cleared by the earlier reset's echo. The interface
+specification, section Core reset, says what bit 1 then shows, and
+test=readback_reset_pair checks that wording at the ports.
+
+A STATUS poll shows bit 1 as it stood through the ``hclk`` cycle that ends at
+the edge taking the poll. Polls in every cycle therefore give bit 1 edge by
+edge, and the test reads its bounds from the ``clk`` edges that the bench
+drives: ``rst_n`` falling, the fourth rising edge after it, E1 and E5. The rise
+bound of a reset and its low bound, by which bit 1 is low again, are those of
+the specification, counted from these edges. A table read that ends OKAY saw
+bit 1 low from the cycle before it was taken to its last cycle, and one that
+ends with ERROR saw bit 1 high in the cycle before its two-cycle response.
+
+================================== ===========================================
+Check                              Judged on
+================================== ===========================================
+Bit 1 high at some time from       Every reset
+``rst_n`` falling to its rise
+bound
+Bit 1 risen by its rise bound      Every reset that finds bit 1 low at its
+                                   fourth ``clk`` edge
+High for at least two cycles and   A reset that starts with bit 1 low
+until E5
+One high run through the second    A second reset that starts with bit 1 high
+reset's start, then nothing, or a
+fall of one to three cycles and
+one more high run
+Low before the first reset, and    Every STATUS poll, and every table read
+low from each reset's low bound    that ends with ERROR
+until the next starts
+OKAY with the word written, or     Every table read, with the bench's
+ERROR, within the watchdog         watchdog of 32 ``hclk`` and 64 ``clk``
+                                   cycles
+ERROR when pending from ``rst_n``  Every table read
+falling to two cycles past the
+rise bound
+================================== ===========================================
+
+The second reset's ``rst_n`` falls 0.3 ``clk`` cycles after a rising edge of
+``clk``, swept from the first edge after the first reset's E1 to 6 ``clk``
+plus 3 ``hclk`` cycles later. At 1.25 and 6.5 ns the sweep takes every edge.
+At 1.25 ns each gap also runs with each length of the first reset, because a
+pair takes only about 35 ns there. At 20 and 100 ns the sweep takes steps of
+several ``clk`` cycles, so six more pairs a block place the second ``rst_n``
+up to 5 ``clk`` cycles before or 1 after one of the first three ``hclk``
+edges after E1, where bit 1 changes.
+
+The short case runs at 6.5 ns with a first reset of 24 ``clk`` cycles and a
+second of 8 whose ``rst_n`` falls between the fifth and sixth ``clk`` edges
+after the first's E6. The first reset moves over one ``hclk`` cycle in ten
+steps of one ``clk`` cycle, and the phase is set again before each pair because
+the clocks drift apart. Bit 1 falls for one cycle in every pair. It is then
+high again for only one cycle in one of the ten pairs with seed 1, and in one
+or two with each of seeds 1 to 24. In the other pairs it is high again for two
+cycles.
+
+test=readback_reset_pair, seed 1:
+
+========= ====== ============ ========== ======================================
+hclk      Phases Polled pairs Readback   Result
+                              pairs
+========= ====== ============ ========== ======================================
+1.25 ns   6      390          26         Fails in 2 pairs of 2 blocks
+6.5 ns    4      140, and 10  47         Passes
+                 in the short
+                 case
+20 ns     3      111          31         Passes
+100 ns    3      36           6          Passes
+========= ====== ============ ========== ======================================
+
+The run fails on the current RTL at 1.25 ns, and only there. The first line
+of seed 1 is::
+
+  ERROR cycle 2548 (1808536): hclk 1.250 ns, phase 0.106 ns, STATUS polled, gap 7 (first reset 11, second 9 clk cycles, second rst_n fell 5.54 ns after the first rose): STATUS bit 1 fell for 4 and was high again for 6 hclk cycles after the second reset started with it high, expected a fall of 1 to 3 cycles and one more high run at most
+      hclk 1.250 ns, phase 0.106 ns, STATUS polled, gap 7 (first reset 11, second 9 clk cycles, second rst_n fell 5.54 ns after the first rose): STATUS bit 1 by hclk cycle 000^0000111111^10000111111000000
+
+The trace gives bit 1 in each ``hclk`` cycle, with ``^`` before the cycle in
+which each ``rst_n`` falls. The first reset's flag clears at its E6, and the
+second reset sets it again at its fourth ``clk`` edge, 3.7 ``clk`` cycles
+(2.6 ns) after its ``rst_n`` falls. If that ``rst_n`` falls in the last
+0.13 ns before bit 1 falls, the status synchronizer samples the cleared flag
+at four edges of ``hclk``. Bit 1 then falls for four cycles, where the
+specification allows one to three. This needs an ``hclk`` period of at most
+1.85 ``clk`` cycles (1.31 ns). At longer periods the fall is at most three
+cycles. Seeds 1 to 24 all fail in this way only, each in 2 to 10 pairs at
+1.25 ns. The run stays in the bench as a listed miss (see Known limits).
+
+The checks were seen to fail on two bad RTL variants, built outside the
+repository on seed 1:
+
+=============================== ===============================================
+Variant                         First failures
+=============================== ===============================================
+Line state before the core      At 6.5 ns, bit 1 high for one ``hclk`` cycle
+reset flag (status synchronizer after a reset that started with it low, and
+on the reset branch)            falling 0.75 ns before E5
+Slave that never aborts a       At 1.25 ns, a table read OKAY while bit 1 must
+pending table read              be high. At 20 ns, a table read OKAY pending
+                                across a core reset. Watchdog hangs at every
+                                period
+=============================== ===============================================
 
 The workload prints the figures that the specification's limits read:
 
@@ -190,6 +304,11 @@ to the north edge, a missing layout).
 Known limits
 ------------
 
+* test=readback_reset_pair fails on the current RTL at ``hclk`` 1.25 ns,
+  where bit 1 can fall for four cycles between two back-to-back core resets
+  (section Back-to-back core resets). The run stays in the bench, so ``make
+  bench`` and the sign-off command's bench check fail until the specification
+  or the RTL changes.
 * Layout F12 has no core reset flag. Its netlist no longer matches the RTL,
   so the sign-off checks equiv, rtl, gatesim and crossings cannot pass on F12,
   and none of them was run on it. They wait for a layout that carries the
