@@ -337,7 +337,9 @@ phases, reset lengths and gaps. No hang and no wrong read data were found.
        starts while it is still high from the one before, also at 1.25 ns,
        where the specification said it stays high throughout.
      - low
-     - The interface specification (Core reset) now gives the dip.
+     - The interface specification (Core reset) now gives the dip. The test
+       found four cycles where the ``hclk`` period is at most 1.85 ``clk``
+       cycles, and the specification allows four there.
      - test=readback_reset_pair
    * - The specification gave the fourth ``clk`` edge after bit 1 rose as the
        flag's clearing edge, where the logic clears it at the third, or the

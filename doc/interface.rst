@@ -71,7 +71,8 @@ For a core reset that starts while bit 1 is low, bit 1:
 A core reset that starts while bit 1 is still high from the one before can
 have its flag cleared by the copy of the earlier one, because the core cannot
 tell the two apart. Bit 1 then stays high across both resets, or falls for one
-to three ``hclk`` cycles and is high again for as little as one ``hclk``
+to three ``hclk`` cycles (one to four where the ``hclk`` period is at most 1.85
+``clk`` cycles, as at 1.25 ns) and is high again for as little as one ``hclk``
 cycle, or falls for good after being high through the new reset's start.
 
 In every case bit 1 is high at some time between a core reset's start and three

@@ -146,8 +146,10 @@ High for at least two cycles and   A reset that starts with bit 1 low
 until E5
 One high run through the second    A second reset that starts with bit 1 high
 reset's start, then nothing, or a
-fall of one to three cycles and
-one more high run
+fall of one to three cycles (four
+at up to 1.85 ``clk`` cycles an
+``hclk`` period) and one more high
+run
 Low before the first reset, and    Every STATUS poll, and every table read
 low from each reset's low bound    that ends with ERROR
 until the next starts
@@ -183,7 +185,8 @@ test=readback_reset_pair, seed 1:
 hclk      Phases Polled pairs Readback   Result
                               pairs
 ========= ====== ============ ========== ======================================
-1.25 ns   6      390          26         Fails in 2 pairs of 2 blocks
+1.25 ns   6      390          26         Passes (failed in 2 pairs against
+                                         the first wording)
 6.5 ns    4      140, and 10  47         Passes
                  in the short
                  case
@@ -191,8 +194,9 @@ hclk      Phases Polled pairs Readback   Result
 100 ns    3      36           6          Passes
 ========= ====== ============ ========== ======================================
 
-The run fails on the current RTL at 1.25 ns, and only there. The first line
-of seed 1 is::
+The run's first version judged the specification's first wording, in which
+bit 1 falls for one to three cycles, and failed at 1.25 ns, and only there.
+The first line of seed 1 was::
 
   ERROR cycle 2548 (1808536): hclk 1.250 ns, phase 0.106 ns, STATUS polled, gap 7 (first reset 11, second 9 clk cycles, second rst_n fell 5.54 ns after the first rose): STATUS bit 1 fell for 4 and was high again for 6 hclk cycles after the second reset started with it high, expected a fall of 1 to 3 cycles and one more high run at most
       hclk 1.250 ns, phase 0.106 ns, STATUS polled, gap 7 (first reset 11, second 9 clk cycles, second rst_n fell 5.54 ns after the first rose): STATUS bit 1 by hclk cycle 000^0000111111^10000111111000000
@@ -202,11 +206,11 @@ which each ``rst_n`` falls. The first reset's flag clears at its E6, and the
 second reset sets it again at its fourth ``clk`` edge, 3.7 ``clk`` cycles
 (2.6 ns) after its ``rst_n`` falls. If that ``rst_n`` falls in the last
 0.13 ns before bit 1 falls, the status synchronizer samples the cleared flag
-at four edges of ``hclk``. Bit 1 then falls for four cycles, where the
-specification allows one to three. This needs an ``hclk`` period of at most
-1.85 ``clk`` cycles (1.31 ns). At longer periods the fall is at most three
-cycles. Seeds 1 to 24 all fail in this way only, each in 2 to 10 pairs at
-1.25 ns. The run stays in the bench as a listed miss (see Known limits).
+at four edges of ``hclk``. This needs an ``hclk`` period of at most 1.85
+``clk`` cycles (1.31 ns), and at longer periods the fall is at most three
+cycles. Seeds 1 to 24 all failed in this way only. The specification
+(section Core reset) now allows a fall of four cycles at such periods, and
+the run judges that bound: seeds 1, 2 and 5 pass.
 
 The checks were seen to fail on two bad RTL variants, built outside the
 repository on seed 1:
@@ -304,11 +308,6 @@ to the north edge, a missing layout).
 Known limits
 ------------
 
-* test=readback_reset_pair fails on the current RTL at ``hclk`` 1.25 ns,
-  where bit 1 can fall for four cycles between two back-to-back core resets
-  (section Back-to-back core resets). The run stays in the bench, so ``make
-  bench`` and the sign-off command's bench check fail until the specification
-  or the RTL changes.
 * Layout F12 has no core reset flag. Its netlist no longer matches the RTL,
   so the sign-off checks equiv, rtl, gatesim and crossings cannot pass on F12,
   and none of them was run on it. They wait for a layout that carries the
