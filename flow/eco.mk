@@ -22,6 +22,7 @@ $(ECO_BASE)/src/Makefile: $(ECO_BASE)/commit
 	rm -rf $(ECO_BASE)/src
 	mkdir -p $(ECO_BASE)/src
 	git archive $$(cat $<) | tar -x -C $(ECO_BASE)/src
+	touch $@
 
 # Build the base to its final stage with its own flow
 base: $(ECO_BASE)/src/Makefile
