@@ -14,7 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The patch, in the order it is made
 # take NAME KIND NEAR: the free spare of that kind nearest the instance NEAR
 # connect NAME/PIN SOURCE: move a pin to the net of SOURCE (INSTANCE/PIN), or to a new net named new:NAME
-# name NAME/PIN NET: rename the pin's net, so that the flag's output carries the register's name in the crossing list
+# name NAME/PIN NET: rename the pin's net, so that each new register's output carries the RTL register's name, which
+# the crossing list and the rtl check match
 # The core reset flag of the readback fix is held in the spare flop flag and read through an inverter, the fabric's
 # copy of it comes back through the flops echo0 and echo1, and an OAI21 sets the flag on the reset and clears it on
 # the echo. Every flop keeps its data's polarity, as the synthesized fix does.
@@ -45,6 +46,8 @@ set patch [list \
   [list connect $status_stage/D new:u_line_state.reset_flag_status] \
   [list connect flag_read/Y $status_stage/D] \
   [list name flag/QN u_line_state.reset_flag] \
+  [list name echo0/QN {u_line_state.u_reset_echo_sync.sync_stage[0]}] \
+  [list name echo1/QN u_line_state.reset_echo] \
   [list take hold_delay buf $pending_register] \
   [list connect hold_delay/A $pending_register/D] \
   [list connect $pending_register/D new:u_attr_buffer.u_write_ingress.wr_pending_hold] \
