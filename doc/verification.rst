@@ -308,15 +308,12 @@ to the north edge, a missing layout).
 Known limits
 ------------
 
-* Layout F12 has no core reset flag. Its netlist no longer matches the RTL,
-  so the sign-off checks equiv, rtl, gatesim and crossings cannot pass on F12,
-  and none of them was run on it. They wait for a layout that carries the
-  flag. The crossing check, which reads only the layout's netlist,
-  was run on the synthesized netlist written out as an unplaced DEF. Every
-  crossing matches its entry there, and the crossing list from before the
-  flag fails on the two new crossings. The structure check on that netlist
-  fails only on the 17 scan inputs and outputs, which only the layout
-  connects.
+* Layouts F12 and F13 have no core reset flag, so the sign-off checks equiv,
+  rtl, gatesim and crossings can pass only on a layout that carries it.
+  Release 1.3.1's layout F14 carries it in spare cells, and its sign-off run
+  judges those checks (runs, record The metal fix). Today's RTL through the
+  whole flow (``make final``, as CI runs it) gives a layout with the flag in
+  synthesized cells, which CI's equivalence step proves against the RTL.
 * The macros' models are the project's own, with the LEF's pin names, and
   their timing is typical only, so every figure through them is an estimate.
 * The raster unit's lint (``make -C tb/unit -f raster.mk lint``) stops on a
