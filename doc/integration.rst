@@ -273,22 +273,23 @@ pin, and ``clk`` and ``hclk`` carry the minimum and maximum clock tree path as
 arcs of their own.
 
 The table gives the insertion delays from ``clocks_slow.txt`` and
-``clocks_fast.txt`` of the views of the final layout (run F12); the same files come with
+``clocks_fast.txt`` of the views of release 1.3.1's layout (run F14); the same files come with
 every delivery. Each sink counts with the middle of its early and late
 arrival, and the figures include the 5% on-chip variation derate.
 
 ====== ========= ========== ======= ========= ========= =========
 Clock  Corner    Sinks      Count   Earliest  Mean      Latest
 ====== ========= ========== ======= ========= ========= =========
-clk    slow      registers  35,377  302.7     352.2     433.2
-clk    slow      macros     34      310.8     356.0     402.3
-clk    fast      registers  35,377  191.4     230.7     280.1
-clk    fast      macros     34      192.5     229.6     267.2
-hclk   slow      registers  115     72.4      79.2      86.3
-hclk   fast      registers  115     46.9      51.4      56.2
+clk    slow      registers  35,581  308.4     355.9     417.1
+clk    slow      macros     34      297.5     342.4     398.1
+clk    fast      registers  35,581  196.6     229.7     276.2
+clk    fast      macros     34      187.0     221.1     263.1
+hclk   slow      registers  115     74.6      81.9      89.5
+hclk   fast      registers  115     47.4      52.0      57.2
 ====== ========= ========== ======= ========= ========= =========
 
-The delays are in ps from the clock pin. Balance your tree so that the
+The delays are in ps from the clock pin, and the registers include the 204
+spare flops. Balance your tree so that the
 registers that talk to the block see ``clk`` about the mean delay before its
 pin, or use the timing models, which do that arithmetic for you.
 
@@ -517,10 +518,14 @@ way, with the global derates of the constraints. At each port, edge, clock and
 point, the setup and hold slacks must agree: **a model's slack may be at most
 20 ps worse than the layout's (the model more pessimistic) and at most 10 ps
 better (the model more optimistic)**, and the model must time exactly the
-ports and clocks that the layout does. On the views of the final layout
-(run F12) the slow model is at most 16.8 ps more pessimistic and 0.3 ps more
-optimistic than the layout, and the fast model at most 9.1 ps more
-pessimistic and 0.1 ps more optimistic, so both pass. The models' writer
+ports and clocks that the layout does. On the views of release 1.2's layout
+(run F12) the slow model was at most 16.8 ps more pessimistic and 0.3 ps
+more optimistic than the layout, and the fast model at most 9.1 ps more
+pessimistic and 0.1 ps more optimistic, so both passed. On those of releases
+1.3 and 1.3.1 (runs F13 and F14) the slow model is at most 0.2 ps more
+optimistic but 23.5 ps more pessimistic, at the hold of ``attr_wr_beat[2]``
+against ``clk``, so it misses the bound on the safe side; its cause was not
+traced, and the fast model's comparison did not run after that miss. The models' writer
 leaves the full adder's arc from one output to the other out of its setup
 tables, which made the slow model of release 1.1 13.8 ps optimistic at
 ``attr_rreq_beat[1]``; the views now raise each setup table that the arc
