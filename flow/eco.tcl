@@ -16,35 +16,34 @@ set dbu [$block getDbUnitsPerMicron]
 # connect NAME/PIN SOURCE: move a pin to the net of SOURCE (INSTANCE/PIN), or to a new net named new:NAME
 # name NAME/PIN NET: rename the pin's net, so that each new register's output carries the RTL register's name, which
 # the crossing list and the rtl check match
-# The core reset flag of the readback fix is held in the spare flop flag and read through an inverter, the fabric's
-# copy of it comes back through the flops echo0 and echo1, and an OAI21 sets the flag on the reset and clears it on
-# the echo. Every flop keeps its data's polarity, as the synthesized fix does.
+# The core reset flag of the readback fix is held in the spare flop flag, the fabric's copy of it comes back through
+# the flops echo0 and echo1, and an AOI21 sets the flag on the reset and clears it on the echo. The flops hold their
+# data's complement, so that each output (QN) carries the RTL register's value under the RTL register's name, as the
+# rtl check pairs registers by their output nets.
 # A spare buffer also delays the data of one write ingress register, whose hold the release's layout missed by
 # 1.7 ps at the fast corner on sign-off's parasitics: the router's two-corner session timed that input port path
 # from the slow corner's clock arrival, and its repair saw the path meet.
 set slave u_line_state.u_ahb_slave
 set pending_register "u_attr_buffer.u_write_ingress.wr_pending\\\[23\\\]\$_DFF_P_"
 set status_stage "$slave.u_status_sync.sync_stage\\\[1\\\]\$_DFF_P_"
+set status_last "$slave.u_status_sync.sync_stage\\\[3\\\]\$_DFF_P_"
 set patch [list \
   [list take flag flop $status_stage] \
-  [list take flag_read inv $status_stage] \
-  [list take flag_next oai21 $status_stage] \
+  [list take flag_next aoi21 $status_stage] \
   [list take echo0 flop $status_stage] \
   [list take echo0_read inv $status_stage] \
   [list take echo1 flop $status_stage] \
   [list take echo1_read inv $status_stage] \
-  [list connect echo0/D $slave._196_/Y] \
+  [list connect echo0/D $status_last/QN] \
   [list connect echo0_read/A echo0/QN] \
   [list connect echo1/D echo0_read/Y] \
   [list connect echo1_read/A echo1/QN] \
   [list connect flag_next/A1 flag/QN] \
   [list connect flag_next/A2 echo1_read/Y] \
-  [list connect flag_next/B u_line_state._131_/A] \
+  [list connect flag_next/B u_line_state._131_/Y] \
   [list connect flag/D new:u_line_state.reset_flag_next] \
   [list connect flag_next/Y flag/D] \
-  [list connect flag_read/A flag/QN] \
-  [list connect $status_stage/D new:u_line_state.reset_flag_status] \
-  [list connect flag_read/Y $status_stage/D] \
+  [list connect $status_stage/D flag/QN] \
   [list name flag/QN u_line_state.reset_flag] \
   [list name echo0/QN {u_line_state.u_reset_echo_sync.sync_stage[0]}] \
   [list name echo1/QN u_line_state.reset_echo] \
