@@ -107,11 +107,13 @@ For the next fix:
 
 * Synthesize the changed RTL and compare its netlist with the base's around
   the change, to find the new registers and the gates that feed them.
-* Write the patch with the spare kinds above. Keep each register's data
-  polarity as the synthesized fix has it, because the equivalence check
-  pairs registers by function.
-* Name a new register's output net as the RTL names the register when a
-  crossing lists it.
+* Write the patch with the spare kinds above. The spare flops have only a
+  QN output, so let each new register's flop hold its data's complement and
+  name its QN net as the RTL names the register. The rtl check pairs
+  registers by that net's name and reads the net as the register's value;
+  named QN nets of flops that held their data's own polarity failed it
+  (run S10), where the equivalence check, which pairs by function, passed.
+  The crossing list names the register the same way.
 * Time every new path at both corners on the sign-off extraction, and run
   the flow check, which uses it.
 * Keep ``ECO_BASE_COMMIT`` at the released base, and change the masks that

@@ -310,8 +310,10 @@ Known limits
 
 * Layouts F12 and F13 have no core reset flag, so the sign-off checks equiv,
   rtl, gatesim and crossings can pass only on a layout that carries it.
-  Release 1.3.1's layout F14 carries it in spare cells, and its sign-off run
-  judges those checks (runs, record The metal fix). Today's RTL through the
+  Release 1.3.1's layouts F14 and F15 carry it in spare cells. On F15 the
+  rtl, equiv and crossings checks pass (run S11); gate-level simulation ran
+  on F14 in run S10 and not yet on F15 (runs, record The metal fix (release
+  1.3.1)). Today's RTL through the
   whole flow (``make final``, as CI runs it) gives a layout with the flag in
   synthesized cells, which CI's equivalence step proves against the RTL.
 * The macros' models are the project's own, with the LEF's pin names, and
