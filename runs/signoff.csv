@@ -18,3 +18,22 @@ lpu,setup_slack_ns,0.017593
 lpu,synth_cells,98064
 lpu,timed_endpoints,149885
 lpu,wire_length_um,1.95798e+06
+lpu_eco,bench_attr_read_latency,6
+lpu_eco,bench_frags_per_lane_clock,1
+lpu_eco,bench_ft_latency,3
+lpu_eco,bench_full_slot_prims_per_clock,0.1249
+lpu_eco,bench_prims_per_clock,0.9921
+lpu_eco,cell_area_um2,22756.7
+lpu_eco,core_area_um2,53565
+lpu_eco,die_area_um2,56296.7
+lpu_eco,die_aspect,5
+lpu_eco,excepted_endpoints,308
+lpu_eco,exceptions,10
+lpu_eco,hold_slack_ns,0.002004
+lpu_eco,max_delays_ns,0.709
+lpu_eco,period_ns,0.709
+lpu_eco,power_mw,123.502
+lpu_eco,setup_slack_ns,0.018744
+lpu_eco,synth_cells,97280
+lpu_eco,timed_endpoints,149891
+lpu_eco,wire_length_um,1.95806e+06
