@@ -197,7 +197,8 @@ the flow check passing at both corners (+14.9 ps setup and +3.6 ps hold at
 the slow corner, +0.9 ps hold at the fast one). T3 was not signed off; it is
 the next all-layer release's step.
 
-Of the project's own scripts, seven passed and three failed:
+``make signoff`` counted 7 passed and 3 failed: the sign-off command and six
+of the project's nine own scripts passed, and three scripts failed:
 
 .. code-block:: text
 

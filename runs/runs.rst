@@ -13,7 +13,10 @@ judged.
 Release 1.2 is the tag ``v1.2``, and its layout is F12's: F10's, with the
 macro and setup stage clock gates and the hold repair without padding,
 which runs S6 and R3 judged, and the pull and mend stages after it, which
-runs S7 and R4 judged.
+runs S7 and R4 judged. Release 1.3 is commit ``34baa85``, layout F13 with
+spare cells, which run S8 judged. Release 1.3.1 is commit ``3206ca8``, not signed off,
+layout F15: F13 with the readback fix and a hold delay made in metal from
+its spares, which runs S10 (on F14) and S11 (in part, on F15) judged.
 
 .. list-table::
    :header-rows: 1
@@ -568,3 +571,133 @@ runs S7 and R4 judged.
      - drc passes on each draw; at least 399 of 594 windows judged with S7
      - n/a
      - The pull and mend stages (layout F12)
+   * - F12v
+     - commit 903a30c, clean clone
+     - gds
+     - as F12
+     - as F12
+     - as F12
+     - as F12
+     - every stage database has F12's MD5 sum; the GDS equal apart from its dates
+     - 66.6%
+     - Release 1.3 (layout F13)
+   * - T1
+     - RTL of 1.2, flow of 34baa85 in the working tree
+     - final
+     - +19.2 (flow check)
+     - 0
+     - -1.7 (flow check, fast corner)
+     - 2,087 tracks over 115% at global route (F12 2,144)
+     - 0 (router)
+     - 67.8%
+     - Release 1.3 (layout F13)
+   * - F13
+     - commit 34baa85, clean clone
+     - gds
+     - as T1
+     - as T1
+     - as T1
+     - as T1
+     - every stage database has T1's MD5 sum
+     - 67.8%
+     - Release 1.3 (layout F13)
+   * - S8
+     - layout of F13
+     - whole sign-off with --record, from ``make signoff``
+     - +17.6 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 28 checks; 123.5 mW, 138,640 placed cells, VDD drop 0.80%; six of nine own scripts pass
+     - n/a
+     - Release 1.3 (layout F13)
+   * - E3
+     - F13's final database (T1), patch of the readback fix
+     - fix routed with the whole stack
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frozen check fails: vias and wires on V4 to M6 changed
+     - 67.8%
+     - The metal fix (release 1.3.1)
+   * - E4, E5
+     - as E3, routed in a session of its own on M2 to M4; E5 with the hold delay
+     - fix routed
+     - n/a
+     - n/a
+     - 0 misses at the fast corner (flow check's extraction, E5)
+     - n/a
+     - frozen check passes with V4 and up kept; 0 router violations
+     - 67.8%
+     - The metal fix (release 1.3.1)
+   * - F14
+     - commit 9bafd81, clean clone: base from 34baa85, then the fix
+     - eco
+     - as E5
+     - as E5
+     - as E5
+     - n/a
+     - base stages have F13's MD5 sums; 0 router violations
+     - 67.8%
+     - The metal fix (release 1.3.1)
+   * - T2, T3
+     - flow of 34baa85, the tree stage's setup repair with -skip_buffer_removal (T2) or sizing and swaps alone (T3)
+     - T2: clock tree; T3: final
+     - T3: +14.9 (flow check)
+     - T3: 0
+     - T3: +0.9 (flow check, fast corner)
+     - T3: 1,750 tracks over 115% at global route
+     - T3: 0 (router)
+     - T2: 5,022 buffers added at the tree stage; T3: 132,361 placed cells
+     - Release 1.3 (layout F13)
+   * - S9
+     - layout of F14 (before the echo nets' names)
+     - whole sign-off with --record, from ``make signoff-eco``; stopped after 3,200 s
+     - +17.6 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - rtl fails (2 echo flops without a partner); frozen, equiv, crossings, slack, ir and 15 more pass
+     - n/a
+     - The metal fix (release 1.3.1)
+   * - S10
+     - layout of F14, echo nets named (7c3e71c)
+     - whole sign-off with --record, from ``make signoff-eco``
+     - +18.7 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF FAIL: rtl fails, 28 checks pass (frozen 15 of 15, 0 cells added or moved, 19 nets rerouted); seven of nine own scripts pass
+     - n/a
+     - The metal fix (release 1.3.1)
+   * - F15
+     - F13's final database (T1), fix stage of 3206ca8
+     - fix routed
+     - +19.2 (flow check)
+     - 0
+     - +0.0 (flow check, fast corner)
+     - n/a
+     - 0 router violations; 14 nets routed anew
+     - 67.8%
+     - The metal fix (release 1.3.1)
+   * - S11
+     - layout of F15
+     - sign-off with --only rtl,equiv,crossings,frozen,structure
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all five pass (rtl 7 of 7, frozen 15 of 15)
+     - n/a
+     - The metal fix (release 1.3.1)
+   * - D17
+     - layout of F14
+     - sign-off drc alone, seed 2 (seed 3 stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes; with S10 at least 196 of 594 windows of F14
+     - n/a
+     - The metal fix (release 1.3.1)
