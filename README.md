@@ -10,96 +10,147 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-*The final layout of run F12 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges.*
+*The layout of run F14 (release 1.3.1 is F15, which differs in 14 patched nets; west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges; the 102 spare groups are too small to show at this scale.*
+
+## Releases
+
+A release is named by the commit from which its layout is built and signed off. A checkout carries no tags, so
+the commit is the name of record.
+
+| Release | Commit | Layout | Sign-off runs | What changed |
+|---|---|---|---|---|
+| 1.0 | `41e22f8` | F7 | S4, R1 | The first signed-off layout at the 5:1 outline |
+| 1.1 | `5479e9e` | F8 | S5, R2 | A fence at every pipeline station, hand-off views |
+| 1.2 | `903a30c` (figures from `e052fad`) | F12 | S7, R4 | Macro and setup stage clock gates, hold repair without padding, pull and mend stages; power 121.8 mW |
+| 1.3 | `34baa85` | F13 | S8 | 102 spare groups, M9 strap pairs moved off the macros' halos (VDD drop 0.80%), the east read station's valid register fenced (clk skew 52.3 ps) |
+| 1.3.1 (not signed off) | `3206ca8` | F15 | S10 (on F14), S11 (part, on F15) | Metal-only fix on F13: the readback across a short core reset, and one hold delay, from spare cells; masks from V4 up unchanged |
+
+Each release builds from its own commit in a clean clone: `make gds` for 1.0 to 1.3 (run F12v rebuilt 1.2
+stage for stage), and `make eco` for 1.3.1, which builds release 1.3's layout from commit `34baa85` out of the
+repository's history (it needs the history, not a shallow clone) and then makes the fix.
 
 ## Status
 
-Release 1.2 is the tag `v1.2`, on layout F12. It recovers power and area at
-release 1.1's outline, pins, clocks, constraints and limits: each macro's
-clock and the setup pipeline's stages now run behind clock gates, and the
-hold repair pads only the ends that miss hold. The RTL is frozen for
-release 1.2 at commit `95ce3cf`, and the figures come from commit
-`e052fad`, from which a clean clone built layout F12 and `make signoff
-SIGNOFF_ARGS=--record` ran the whole sign-off command on it (run S7):
-**SIGNOFF PASS** with 28 checks, the lock check judged (3 of 3 items), the
-row in [runs/signoff.csv](runs/signoff.csv), and all ten of the project's
-own scripts passing, the bus plan among them. The release run, `signoff
-run signoff/lpu.toml --release` on F12 after that row was committed (run
-R4), gave **SIGNOFF PASS** with 29 checks, its record check among them
-(21 of 21 figures within their bounds). Later commits change documents, `runs/`, the pending list and the form
-of the routed stages' scripts, whose rebuild from F12's route stage (run
-F12r) gave every stage database F12's MD5 sum. Timing through the SRAM
-macros rests on their typical-only views, derated by 10%, and is an
-estimate, as are power and static drop. See [runs/runs.rst](runs/runs.rst)
-and its records Release 1.2 and The pull and mend stages (layout F12).
+Release 1.3.1 is commit `3206ca8`, on layout F15: release 1.3's layout F13
+with two changes made in metal alone, from its spare cells. The readback
+across a short core reset now ends with the entry's data or ERROR at any
+`hclk` period (the core holds each reset in a flag until the fabric side has
+seen it), and one write ingress register's data is delayed past a 1.7 ps
+hold miss that F13 left at the fast corner. **Release 1.3.1 is not signed
+off.** The whole sign-off run on the fix's configuration, `make signoff-eco
+SIGNOFF_ARGS=--record` in a clean clone (run S10, commit `7c3e71c`, layout
+F14, built from release 1.3's commit out of the history with F13's MD5 sum at
+every stage), gave SIGNOFF FAIL with 28 checks passed and one failed. Its rtl check failed: it pairs
+registers by their output nets' names and read the named QN nets of the
+spare flops, which held their data's own polarity, as the registers. Commit
+`3206ca8` lets those flops hold their data's complement, and on the layout it
+gives (F15, made by the fix stage on T1's final database, which has F13's MD5
+sum) the checks that the change concerns pass (run S11: rtl 7 of 7, equiv,
+crossings, frozen and structure), as do the flow check, scan shift through
+all 17 chains and the floorplan and scan check, and a part run on F15 passes
+drc (one draw of 119 windows), lvs and routing. No whole run has
+judged F15. Timing through the SRAM macros rests on their typical-only views,
+derated by 10%, and is an estimate, as are power and static drop. See
+[runs/runs.rst](runs/runs.rst) and its records Release 1.3: spare cells, the
+grid and the stray valid register (layout F13) and The metal fix (release
+1.3.1).
 
-F12 is layout F10 (runs S6 and R3, the first layout of release 1.2) with
-one register moved and three hold cells added: F10 passed the sign-off
-command but missed the bus plan at the east read station's valid register,
-which two routed stages after the upsize stage now pull back within reach
-and repair (pull and mend).
+The fix on F15, from the frozen check of S11 and the stage's log:
 
-Release 1.1 (tag `v1.1`, layout F8, runs S5 and R2) stays buildable: a
-clean clone of its tag rebuilt F8 with every stage database equal to F8's
-(run F8v). Release 1.0 is the tag `v1.0` (layout F7).
+| Item | Release 1.3.1 against 1.3 |
+|---|---|
+| Cells | none added, removed, moved or resized (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized` all 0) |
+| Spares used | 7 of 1,632: `spare_41_flop1` (the flag), `spare_41_flop0` and `spare_60_flop0` (its echo), `spare_41_aoi210` (set and clear), `spare_41_inv1` and `spare_41_inv2`, and `spare_93_buf0` (the hold delay) |
+| Nets rerouted | 14, all on M2 to M4 |
+| Masks changed | M1 (pads of new V1 vias), V1, M2, V2, M3, V3 and M4 |
+| Masks kept | V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9, with the cells (base layers), pins, pin order, outline and clock tree |
 
-| Target | Specification or aim | F8 (release 1.1) | F12 (release 1.2) | Run |
-|---|---|---|---|---|
-| Power at TT on the workload | at most 191.4 mW (25% below F8) | 255.2 mW | **121.8 mW** (-52%) | S5, S7 |
-| Standard cells' power (power less macros) | at most 65.9 mW (15% below F8) | 77.5 mW | **60.9 mW** (-21%) | S5, S7 |
-| Placed cells | at most 134,800 (10% below F8) | 149,777 | **130,938** (-13%) | S5, S7 |
-| Macros' power | (reported) | 177.7 mW | 61.0 mW | S5, S7 |
-| Static drop | 2% a rail, with the cause of a change | VDD 1.75%, VSS 1.47% | VDD 1.77%, VSS 0.76% (see Open) | S5, S7 |
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +24.7 ps, hold +6.3 ps | setup +10.8 ps, hold +2.0 ps, both modes at every corner (45 of 45 slack items) | S5, S7 |
-| Fabric clock, port budgets | 1250 ps, per interface | met | met | S5, S7 |
-| Port registers near the mean clock | within 35.5 ps | 12.7 ps | 18.7 ps at `u_frag_output.frag_data[70]` (clocks check, SS); the project's script reads the same 18.7 ps (SS) and 17.7 ps (FF) | S7, F12 |
-| Clock insertion and skew (`clk`, SS) | (reported) | 388.4 ps mean, 53.6 ps skew | 392.8 ps mean, 74.6 ps skew, the latest register being the moved one; the project's script reads the same, and 250.3 ps and 57.2 ps at FF; `hclk` 107.1 ps and 0.8 ps | S7, F12 |
-| Slew, capacitance | 160 ps, Liberty limits | worst 141 ps | worst 135.9 ps at SS, no pin over | S7 |
-| Attribute read latency | at most 6 cycles | 6 | 6 | S7 bench |
-| Feedthrough latency | at most 4, equal for every bit | 3 | 3 | S7 bench |
-| Primitives, fragments, full-slot primitives a clock | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | 0.9921, 1.0000, 0.1249 | S7 bench |
-| Size | about 85,000 cells, LANES 2 to 5 | 97,704 synthesized | 98,064 synthesized at LANES = 2 | S7 |
-| Outline | 55,900 to 56,600 um2, 4.97 to 5.03:1 | 530.55 x 106.11 um | the same, 56,297 um2, 5.00:1 | S7 goals |
-| Utilization | 56% at the start | 55.9%, 68.7% routed | 56.1% at the start, 66.6% routed | F12 |
-| SLVT share | at most 35% of cells | 17.9% | 11.0% | F12 |
-| Wire | (reported) | 1.872 m | 1.896 m | S5, S7 |
-| DRC, LVS | no marker beyond a stock block's | 0 judged markers on at least 288 of 594 windows (four draws) | 0 judged markers on at least 399 of 594 windows (ten draws; on S7's, 190,140 markers in 17 rules that stock blocks break too are not judged); LVS passes | S7, D8 to D16 |
-| Bus plan | every segment positive, every station member within its reach | met | met: the east read station's farthest member 34.8 um from its median (reach 50 um) | F12 |
-| Hand-off views | read back and agree with the layout | slow view 13.8 ps optimistic (open) | both timing views agree (slow at most 16.8 ps pessimistic and 0.3 ps optimistic, fast 9.1 and 0.1); LEF, GDS and both SDC files read back | F12 |
+Release 1.3 is commit `34baa85`, on layout F13. It adds to release 1.2's RTL,
+constraints and flow 102 spare groups (1,632 cells, 196 um2), M9 strap pairs
+moved off the macros' halos, and a fence that holds the east read station's
+valid register near its station. `make signoff SIGNOFF_ARGS=--record` in a
+clean clone gave **SIGNOFF PASS** with 28 checks, the lock judged (run S8),
+and six of the project's nine own scripts passing (the flow check, the bus
+plan and the hand-off views failed).
 
-Closed on run S7: every check of the sign-off command (lock, size,
-structure, design, the bench, coverage, equivalence, crossings, grid, LVS,
-the rtl check, placement, electrical, parasitics, slack, corners, power,
-the static drop, macros, gate-level simulation, exceptions, clocks,
-constrained, SDC, mutants, DRC, routing and the goals). The project's own
-scripts pass on F12, run by `make signoff` beside S7: utilization, SLVT
-share, skew and insertion delay, the flow check at both corners, floorplan
-and scan, scan shift through all 17 chains, the four-state run, the bus
-plan and the hand-off views with every read-back check. The three power
-and area targets are met. Release 1.1's open items are closed: the hand-off
-model (the writer's dropped adder arc is put back into the setup tables,
-record The hand-off timing model on F8), the skew script's offset (it now
-takes each register's arrival midway between early and late, as sign-off
-does, record Clock arrival in the skew script), the VDD drop's rise on F8
-(traced to a clock leaf buffer on rails fed from one end, record Power and
-area breakdown) and the DRC windows of F8 (record DRC windows of the
-release 1.1 layout). The routed repair stages carry the names of what they
-do (repair, detour, detour2, upsize, pull, mend).
+| Target | Specification or aim | F12 (release 1.2) | F13 (release 1.3) | F14 (S10; F15 differs in 14 patched nets) | Run |
+|---|---|---|---|---|---|
+| Power at TT on the workload | at most 191.4 mW | 121.8 mW | 123.5 mW | 123.5 mW | S7, S8, S10 |
+| Standard cells' power (power less macros) | at most 65.9 mW | 60.9 mW | 62.6 mW | 62.6 mW | S7, S8, S10 |
+| Placed cells | at most 134,800 | 130,938 | **138,640** (missed, see Open) | 138,640 (no cell added) | S7, S8, S10 |
+| Static drop | 2% a rail, with the worst point's cause | VDD 1.77%, VSS 0.76% | VDD 0.80% (a leaf buffer at the top row's east end), VSS 0.98% (the clock root buffer beside the `clk` pin) | VDD 0.80%, VSS 0.98% | S7, S8, S10 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +10.8 ps, hold +2.0 ps | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | S7, S8, S10 |
+| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S7, S8, S10 |
+| Port registers near the mean clock | within 35.5 ps | 18.7 ps | 19.1 ps | 19.1 ps | S7, S8, S10 |
+| Clock insertion and skew (`clk`, project's script) | (reported) | SS 392.8 / 74.6 ps, FF 250.3 / 57.2 ps | SS 382.6 / 52.3 ps, FF 245.2 / 51.0 ps | as F13 | F12, F13 |
+| Attribute read latency, feedthrough latency | at most 6, at most 4 | 6, 3 | 6, 3 | 6, 3 | bench |
+| Primitives, fragments, full-slot primitives a clock | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | the same | the same | bench |
+| Readback across a short core reset | every transfer ends, at `hclk` 1.25 to 100 ns | hangs from about 7 ns | hangs from about 7 ns | ends with data or ERROR (test=readback_reset, test=readback_reset_pair) | bench |
+| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | 98,064 | 97,314 synthesized from the fixed RTL; the layout is F13's netlist with the patch | S8, S10 |
+| Utilization, SLVT share | (reported), at most 35% | 66.6%, 11.0% | 67.8%, 12.0% | as F13 | F12, F13 |
+| Wire | (reported) | 1.896 m | 1.958 m | 1.958 m | S7, S8, S10 |
+| Spare cells | about 1% of the cells' area, every register within about 25 um of a group | none | 102 groups, 196.3 um2 (0.86% of the final cells' area), farthest register 19.7 um | 7 used (F15) | F13, S11 |
+| DRC, LVS | no marker beyond a stock block's | 0 judged markers on at least 399 of 594 windows | 0 judged markers on 119 windows (S8); LVS passes | 0 judged markers on at least 196 windows of F14 (S10, D17); on F15 one draw of 119 windows with none judged, and LVS passes | S8, S10, D17, S11 |
+| Bus plan | every segment positive, every station member within its reach | met | **missed**: one member 51.5 um from its station (reach 50 um) | missed, as F13 | F13, S10 |
+| Hand-off views | read back and agree with the layout | agree | slow view 23.5 ps pessimistic at one hold arc (check: 20 ps) | as F13 | S8, S10 |
+
+Closed: the readback across a short core reset (test=readback_reset hangs
+on release 1.3's RTL from 20 ns and passes on the fix; test=readback_reset_pair
+checks back-to-back resets as the specification now words them; equivalence,
+coverage, mutants and the four-state run pass on the changed RTL); the
+review's findings, each with its test (Design review); the static drop on VDD
+(1.77% to 0.80%); the clock skew (74.6 to 52.3 ps at SS) with the valid
+register held at its station before the tree; the setup unit bench's file
+list; the spares, with every register within 19.7 um of a group and nothing
+added at the router's hot spot; release 1.3's layout built from its commit out
+of the history with F13's MD5 sum at every stage, and release 1.2 rebuilt the
+same way (F12v); on F15, the frozen check with the masks from V4 up kept and
+no cell added, moved or resized, the equivalence check against the
+resynthesized RTL, the rtl check, the crossings and the flow check at both
+corners.
 
 Open:
 
-* The static drop on VDD stays at 1.77%, within the 2% limit and just
-  under the plan's margin of about 1.8%: its worst point is still a
-  clock leaf buffer in the rows east of attribute group 7's last macro,
-  whose rails are fed from one end. The stacks or blockage that the
-  breakdown proposes are not in the flow.
-* DRC on F12 was judged on ten draws (S7 and, alone, seeds 2 to 10 in
-  runs D8 to D16): at least 399 distinct windows of the die's 594, with no
-  marker in a judged rule. The other windows, about a third of the die,
-  are unchecked.
-* The setup unit bench's locked file list lacks the clock-gate wrapper, so
-  its plain call is a listed miss; `make unit-setup` gives the full list
-  and passes (Verification, section Known limits).
+* Placed cells: F13 has 138,640, 3.0% over the aim of 134,800 (F12:
+  130,938). The spares add 1,632; the rest comes from the clock tree
+  stage's setup repair, which on F13 took out 10,009 buffers and put in
+  17,108, mostly inverter pairs, where on F12 it only resized cells. Trial
+  T2 (`-skip_buffer_removal`) still put in 5,022; trial T3, which lets that
+  repair only resize and swap cells, ended at 132,361 placed cells with the
+  flow check passing at both corners, but was not signed off. A metal fix can't remove
+  cells, so the miss stays in release 1.3.1.
+* Bus plan: the fragment stream's lane station has lane 0's output valid
+  register 51.5 um from the station's median (reach 50 um), pulled west
+  as the read station's register was pulled east; every segment of every
+  bus is positive. A metal fix can't move a register; the pull stage's
+  station list, or a one-register fence as for the read station, is the
+  next all-layer release's step.
+* Hand-off view: the slow timing model is 23.5 ps more pessimistic than the
+  layout at the hold of `attr_wr_beat[2]` against `clk`, where the check
+  allows 20 ps either way. It errs on the safe side; its cause was not
+  traced.
+* The release runs (`--release`) were not run on F13, F14 or F15: the
+  machine runs one whole sign-off at a time, and S8, S9 and S10 took the
+  session.
+* DRC: on F14, S10's draw and seed 2 alone (D17) judged at least 196 of
+  the die's 594 windows (33%) with no marker in a judged rule, and F15 had one
+  draw. The 90% that the job asks for was not reached: each draw took 26 to
+  60 minutes beside the whole runs, and the session went to S8, S9 and S10.
+* Release 1.3.1 is not signed off: F15 has had no whole sign-off run, and S10
+  on F14 failed the rtl check only. A whole run of `make signoff-eco
+  SIGNOFF_ARGS=--record` from commit `3206ca8` is the next step, then the
+  release run.
+* STATUS bit 1 shows a core reset that starts while bit 1 is still high from
+  the one before as a dip and a short high, as the interface specification
+  now says (section Core reset); no transfer hangs and no read returns wrong
+  data.
+* CI builds today's RTL through the whole flow (`make final`), not release
+  1.3.1's metal fix, which needs the repository's history; `make
+  signoff-eco` judges the fix.
+
+Release 1.2 (`903a30c`, F12, runs S7 and R4) stays buildable: a clean clone
+rebuilt it with F12's MD5 sum at every stage (run F12v).
+
 
 ## Documents
 
@@ -112,6 +163,7 @@ Open:
 | [doc/verification.rst](doc/verification.rst) | The testbench, its runs, coverage and mutants |
 | [doc/verification_models.rst](doc/verification_models.rst) | The protocol models of the slot protocol and the group buffer |
 | [doc/bus_plan.rst](doc/bus_plan.rst) | How the bus plan is taken from the routed database |
+| [doc/eco.rst](doc/eco.rst) | The spare cells, how each sign-off check treats them, and the metal fix stage, as a note for the next fix |
 | [runs/runs.rst](runs/runs.rst) | The table of runs, with a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The tools, their versions and which runs each step |
 
@@ -125,17 +177,19 @@ room (the layout takes several GB), or let make create it.
 
 | Command | Result |
 |---|---|
-| `make bench` | The ten testbench runs in Verilator, with the workload's figures |
+| `make bench` | The twelve testbench runs in Verilator, with the workload's figures |
 | `make unit-setup` | The setup unit's bench, with the clock-gate wrapper and its cell model in the file list |
 | `make synth` | The synthesized netlist, `build/synth/lpu.v` |
-| `make final` | The flow from floorplan to the final layout, a database and a DEF a stage |
-| `make gds` | The final GDS |
+| `make final` | The flow from floorplan to the final layout of today's RTL, a database and a DEF a stage (release 1.3's flow) |
+| `make gds` | Its GDS |
+| `make eco` | Release 1.3.1: release 1.3's layout from commit `34baa85` in `build/base` (`make base`), then the metal fix in `build/eco`, with its GDS |
 | `make equivalence` | Equivalence of a netlist with the RTL |
 | `make scan-shift`, `make xcheck` | The scan shift simulation and the four-state check after reset |
 | `make bus-plan` | The bus plan from the routed layout |
 | `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC for both modes and netlist |
 | `make handoff-selftest` | Each hand-off check run on a damaged copy of its view |
-| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S7 took 84 min at eight jobs after a 36 min build |
+| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S8 took 88 min at eight jobs after a 40 min build |
+| `make signoff-eco` | The same for release 1.3.1: `make eco`, then the sign-off command on `signoff/lpu_eco.toml` and the project's own scripts on `build/eco` |
 | `make model` | The protocol models (outside CI) |
 | `make ci` | What CI runs |
 
