@@ -19,3 +19,11 @@ set hold_repair_options {-hold_missed_only}
 proc hook_wire_models {} {
   set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+
+# Time the hand-off models as sign-off will
+# laypnr times the inputs of a gate that share one net as switching together, which hastens their early edges, while
+# sign-off reads each arc from its table alone. On F13 the AO332 and AO32 gates with tied inputs on the path from
+# attr_wr_beat[2] made the slow model's hold 23.5 ps more pessimistic than the layout.
+proc hook_timing_model {} {
+  set_joint_inputs 0
+}
