@@ -165,13 +165,13 @@ abstract or in the pin order, the old outline in the abstract or in the pin
 order, the VDD pins moved to M8, the M5 blockage left out, a line that no
 reader knows; the GDS left out, its top cell renamed, a shape outside the die
 or a pin label on the north edge; a port renamed in the netlist or a net's
-parasitics left out; a setup arc shifted by 1.5 times the tolerance, a
-clock-to-output arc shifted by 1.5 times the optimistic margin, a port's arcs
-left out, a model cut off, the slow model in place of the fast one, and the
-layout's port timing not measured. It ends with a line ``N passed, N failed``
-and passes only with none failed; the lines stand in ``selftest.txt`` of the
-scratch folder. It takes about seventeen minutes, most of it in the two
-layout checks on the good copy.
+parasitics left out; a setup arc or a hold arc shifted by 1.5 times the
+tolerance, a clock-to-output arc shifted by 1.5 times the optimistic margin,
+a port's arcs left out, a model cut off, the slow model in place of the fast
+one, and the layout's port timing not measured. It ends with a line ``N
+passed, N failed`` and passes only with none failed; the lines stand in
+``selftest.txt`` of the scratch folder. It takes about seventeen minutes,
+most of it in the two layout checks on the good copy.
 
 Outline and pins
 ----------------
@@ -522,17 +522,22 @@ ports and clocks that the layout does. On the views of release 1.2's layout
 (run F12) the slow model was at most 16.8 ps more pessimistic and 0.3 ps
 more optimistic than the layout, and the fast model at most 9.1 ps more
 pessimistic and 0.1 ps more optimistic, so both passed. On those of releases
-1.3 and 1.3.1 (runs F13 and F14) the slow model is at most 0.2 ps more
+1.3 and 1.3.1 (runs F13 and F14) the slow model was at most 0.2 ps more
 optimistic but 23.5 ps more pessimistic, at the hold of ``attr_wr_beat[2]``
-against ``clk``, so it misses the bound on the safe side; its cause was not
-traced, and the fast model's comparison did not run after that miss. The models' writer
-leaves the full adder's arc from one output to the other out of its setup
-tables, which made the slow model of release 1.1 13.8 ps optimistic at
-``attr_rreq_beat[1]``; the views now raise each setup table that the arc
-would lower (nine in the slow model of F12, by up to 14.8 ps, and ten in the
-fast one), by what the same session's timing of the port loses with the arc
-(see the run record The hand-off timing model on F8). The widest pessimistic gaps are the hold checks of a few inputs, where the
-models' writer takes a faster arc through a gate than OpenSTA does.
+against ``clk``, and missed the bound on the safe side; the fast model of F13,
+compared afterwards, was 13.9 ps more pessimistic at the same hold. Two gates
+on that port's path have two inputs on one net. The router times such inputs
+as switching together, which hastens their early edges, and OpenSTA times
+them one by one. The views' timing sessions now time them one by one too, as
+the block's sign-off does: written again from F13, the slow model is at most
+4.4 ps more pessimistic and 0.2 ps more optimistic than the layout, and the
+fast one 2.8 and 0.3 ps. The models' writer also leaves the full adder's arc
+from one output to the other out of its setup tables, which made the slow
+model of release 1.1 13.8 ps optimistic at ``attr_rreq_beat[1]``; the views
+now raise each setup table that the arc would lower (nine in the slow model
+of F12, by up to 14.8 ps, and ten in the fast one), by what the same
+session's timing of the port loses with the arc (see the run record The
+hand-off timing model on F8).
 
 Know these limits of the models:
 
@@ -544,6 +549,10 @@ Know these limits of the models:
   scan shift mode too. Hold both pins low in your functional mode.
 * They model the block's clock trees at the ports only. Use
   ``clocks_slow.txt`` and ``clocks_fast.txt`` to balance your tree.
+* They time the inputs of a gate that share one net one by one, as the
+  block's sign-off does. Where such inputs switch together their early edges
+  come sooner; on F13 that was up to 13 ps a gate, at two gates on the hold
+  path of ``attr_wr_beat[2]``. Keep some hold margin at the top's inputs.
 
 Estimates and limits
 --------------------

@@ -11,6 +11,11 @@ proc progress {message} {
   puts [format "handoff: %s (%d s)" $message [expr {[clock seconds] - $::start}]]
 }
 
+# Load the tool hooks
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
 # Read this corner alone
 # With both corners loaded the fast model would take the slow clock-to-output delays and hide hold misses at the
 # top, so each corner has a session of its own.
@@ -49,6 +54,16 @@ progress "wrote lpu_$corner.spef"
 set ::clock_tree_built 1
 read_sdc $out/constraints/$::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
+# Time the block as the read-back checks do
+# The router's own timing can count effects that sign-off leaves out, and the model carries them into every arc. The
+# hook file turns these off here, so that the model and the layout check read the same delays.
+if {[llength [info commands ::hook_timing_model]]} {
+  hook_timing_model
+  progress "ran hook_timing_model"
+}
+
+# Report the worst slacks
 report_worst_slack -max
 report_worst_slack -min
 

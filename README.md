@@ -125,10 +125,13 @@ Open:
   bus is positive. A metal fix can't move a register; the pull stage's
   station list, or a one-register fence as for the read station, is the
   next all-layer release's step.
-* Hand-off view: the slow timing model is 23.5 ps more pessimistic than the
-  layout at the hold of `attr_wr_beat[2]` against `clk`, where the check
-  allows 20 ps either way. It errs on the safe side; its cause was not
-  traced.
+* Hand-off view: the released slow timing model is 23.5 ps more pessimistic
+  than the layout at the hold of `attr_wr_beat[2]` against `clk`, where the
+  check allows 20 ps either way. The router timed two gates on that path
+  whose inputs share a net as switching together, which sign-off does not.
+  The view scripts now time such inputs one by one; the views written again
+  from F13 pass the check at both corners (slow 4.4 ps, fast 2.8 ps at
+  most). No sign-off run has read the new views yet.
 * The release runs (`--release`) were not run on F13, F14 or F15: the
   machine runs one whole sign-off at a time, and S8, S9 and S10 took the
   session.
