@@ -14,9 +14,9 @@ Release 1.2 is the tag ``v1.2``, and its layout is F12's: F10's, with the
 macro and setup stage clock gates and the hold repair without padding,
 which runs S6 and R3 judged, and the pull and mend stages after it, which
 runs S7 and R4 judged. Release 1.3 is commit ``34baa85``, layout F13 with
-spare cells, which run S8 judged. Release 1.3.1 is commit ``3206ca8``, not signed off,
+spare cells, which run S8 judged. Release 1.3.1 is commit ``8acc840``,
 layout F15: F13 with the readback fix and a hold delay made in metal from
-its spares, which runs S10 (on F14) and S11 (in part, on F15) judged.
+its spares (fix stage of ``3206ca8``), which runs S12 and R5 signed off.
 
 .. list-table::
    :header-rows: 1
@@ -701,3 +701,53 @@ its spares, which runs S10 (on F14) and S11 (in part, on F15) judged.
      - drc passes; with S10 at least 196 of 594 windows of F14
      - n/a
      - The metal fix (release 1.3.1)
+   * - F15c
+     - release 1.3's commit from the history, fix stage of 34b4c65
+     - fix routed, clean clone
+     - +19.2 (flow check)
+     - 0
+     - +0.0 (flow check, fast corner)
+     - n/a
+     - equal to F15 (DEF, database, netlist); base equal to F13 at every stage
+     - 67.8%
+     - Release 1.3.1 signed off
+   * - S12
+     - layout of F15
+     - whole sign-off with --record, from ``make signoff-eco``
+     - +18.7 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 29 checks (frozen 15 of 15, 17 nets rerouted); eight of nine own scripts pass
+     - 67.8%
+     - Release 1.3.1 signed off
+   * - R5
+     - layout of F15
+     - release run (--release)
+     - +18.7 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 30 checks
+     - 67.8%
+     - Release 1.3.1 signed off
+   * - D18-D24
+     - layout of F15
+     - sign-off drc alone, seeds 2 to 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes each time; with S11, S12 and R5 at least 380 of 594 windows
+     - n/a
+     - Release 1.3.1 signed off
+   * - T4
+     - today's netlist, lane valid fence, tree repair by sizing
+     - global route
+     - +1.09 (tree stage)
+     - n/a
+     - -0.05 (tree stage)
+     - 24,759
+     - n/a
+     - 129,481 placed cells
+     - Release 1.3.1 signed off

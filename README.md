@@ -23,7 +23,7 @@ the commit is the name of record.
 | 1.1 | `5479e9e` | F8 | S5, R2 | A fence at every pipeline station, hand-off views |
 | 1.2 | `903a30c` (figures from `e052fad`) | F12 | S7, R4 | Macro and setup stage clock gates, hold repair without padding, pull and mend stages; power 121.8 mW |
 | 1.3 | `34baa85` | F13 | S8 | 102 spare groups, M9 strap pairs moved off the macros' halos (VDD drop 0.80%), the east read station's valid register fenced (clk skew 52.3 ps) |
-| 1.3.1 (not signed off) | `3206ca8` | F15 | S10 (on F14), S11 (part, on F15) | Metal-only fix on F13: the readback across a short core reset, and one hold delay, from spare cells; masks from V4 up unchanged |
+| 1.3.1 | `8acc840` (fix stage of `3206ca8`) | F15 | S12, R5 | Metal-only fix on F13: the readback across a short core reset, and one hold delay, from spare cells; masks from V4 up unchanged; hand-off views timed as sign-off times them |
 
 Each release builds from its own commit in a clean clone: `make gds` for 1.0 to 1.3 (run F12v rebuilt 1.2
 stage for stage), and `make eco` for 1.3.1, which builds release 1.3's layout from commit `34baa85` out of the
@@ -31,37 +31,32 @@ repository's history (it needs the history, not a shallow clone) and then makes 
 
 ## Status
 
-Release 1.3.1 is commit `3206ca8`, on layout F15: release 1.3's layout F13
+Release 1.3.1 is commit `8acc840`, on layout F15: release 1.3's layout F13
 with two changes made in metal alone, from its spare cells. The readback
 across a short core reset now ends with the entry's data or ERROR at any
 `hclk` period (the core holds each reset in a flag until the fabric side has
 seen it), and one write ingress register's data is delayed past a 1.7 ps
-hold miss that F13 left at the fast corner. **Release 1.3.1 is not signed
-off.** The whole sign-off run on the fix's configuration, `make signoff-eco
-SIGNOFF_ARGS=--record` in a clean clone (run S10, commit `7c3e71c`, layout
-F14, built from release 1.3's commit out of the history with F13's MD5 sum at
-every stage), gave SIGNOFF FAIL with 28 checks passed and one failed. Its rtl check failed: it pairs
-registers by their output nets' names and read the named QN nets of the
-spare flops, which held their data's own polarity, as the registers. Commit
-`3206ca8` lets those flops hold their data's complement, and on the layout it
-gives (F15, made by the fix stage on T1's final database, which has F13's MD5
-sum) the checks that the change concerns pass (run S11: rtl 7 of 7, equiv,
-crossings, frozen and structure), as do the flow check, scan shift through
-all 17 chains and the floorplan and scan check, and a part run on F15 passes
-drc (one draw of 119 windows), lvs and routing. No whole run has
-judged F15. Timing through the SRAM macros rests on their typical-only views,
-derated by 10%, and is an estimate, as are power and static drop. See
-[runs/runs.rst](runs/runs.rst) and its records Release 1.3: spare cells, the
-grid and the stray valid register (layout F13) and The metal fix (release
-1.3.1).
+hold miss that F13 left at the fast corner. `make signoff-eco
+SIGNOFF_ARGS=--record` in a clean clone (run S12; the base built from
+release 1.3's commit out of the history with F13's MD5 sum at every stage)
+gave **SIGNOFF PASS** with 29 checks, the frozen, equivalence and rtl checks
+judged, and the release run `signoff run signoff/lpu_eco.toml -D
+layout=build/eco --release` (run R5) gave **SIGNOFF PASS** with 30 checks.
+Eight of the nine own scripts pass; the bus plan fails (see Open). The rtl
+check rests 219 of its 110,231 compare points on random cycles, not a proof.
+Timing through the SRAM macros rests on their typical-only views, derated by
+10%, and is an estimate, as are power and static drop. The figures below
+come from commit `8acc840` (S12, R5) and `34baa85` (S8). See
+[runs/runs.rst](runs/runs.rst) and its records The metal fix (release 1.3.1)
+and Release 1.3.1 signed off.
 
-The fix on F15, from the frozen check of S11 and the stage's log:
+The fix on F15, from the frozen check of S12 and the stage's log:
 
 | Item | Release 1.3.1 against 1.3 |
 |---|---|
 | Cells | none added, removed, moved or resized (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized` all 0) |
 | Spares used | 7 of 1,632: `spare_41_flop1` (the flag), `spare_41_flop0` and `spare_60_flop0` (its echo), `spare_41_aoi210` (set and clear), `spare_41_inv1` and `spare_41_inv2`, and `spare_93_buf0` (the hold delay) |
-| Nets rerouted | 14, all on M2 to M4 |
+| Nets rerouted | 17 by the frozen check (the stage routes 14 anew, all on M2 to M4) |
 | Masks changed | M1 (pads of new V1 vias), V1, M2, V2, M3, V3 and M4 |
 | Masks kept | V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9, with the cells (base layers), pins, pin order, outline and clock tree |
 
@@ -71,28 +66,30 @@ moved off the macros' halos, and a fence that holds the east read station's
 valid register near its station. `make signoff SIGNOFF_ARGS=--record` in a
 clean clone gave **SIGNOFF PASS** with 28 checks, the lock judged (run S8),
 and six of the project's nine own scripts passing (the flow check, the bus
-plan and the hand-off views failed).
+plan and the hand-off views failed). The hand-off views of F13, written
+again with commit `8acc840`, now read back at both corners. The release run
+was not run on F13.
 
-| Target | Specification or aim | F12 (release 1.2) | F13 (release 1.3) | F14 (S10; F15 differs in 14 patched nets) | Run |
+| Target | Specification or aim | F12 (release 1.2) | F13 (release 1.3) | F15 (S12, R5) | Run |
 |---|---|---|---|---|---|
-| Power at TT on the workload | at most 191.4 mW | 121.8 mW | 123.5 mW | 123.5 mW | S7, S8, S10 |
-| Standard cells' power (power less macros) | at most 65.9 mW | 60.9 mW | 62.6 mW | 62.6 mW | S7, S8, S10 |
-| Placed cells | at most 134,800 | 130,938 | **138,640** (missed, see Open) | 138,640 (no cell added) | S7, S8, S10 |
-| Static drop | 2% a rail, with the worst point's cause | VDD 1.77%, VSS 0.76% | VDD 0.80% (a leaf buffer at the top row's east end), VSS 0.98% (the clock root buffer beside the `clk` pin) | VDD 0.80%, VSS 0.98% | S7, S8, S10 |
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +10.8 ps, hold +2.0 ps | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | S7, S8, S10 |
-| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S7, S8, S10 |
-| Port registers near the mean clock | within 35.5 ps | 18.7 ps | 19.1 ps | 19.1 ps | S7, S8, S10 |
+| Power at TT on the workload | at most 191.4 mW | 121.8 mW | 123.5 mW | 123.5 mW | S7, S8, S12 |
+| Standard cells' power (power less macros) | at most 65.9 mW | 60.9 mW | 62.6 mW | 62.6 mW | S7, S8, S12 |
+| Placed cells | at most 134,800 | 130,938 | **138,640** (missed, see Open) | 138,640 (no cell added) | S7, S8, S12 |
+| Static drop | 2% a rail, with the worst point's cause | VDD 1.77%, VSS 0.76% | VDD 0.80% (a leaf buffer at the top row's east end), VSS 0.98% (the clock root buffer beside the `clk` pin) | VDD 0.80%, VSS 0.98% | S7, S8, S12 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +10.8 ps, hold +2.0 ps | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | S7, S8, S12 |
+| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S7, S8, S12 |
+| Port registers near the mean clock | within 35.5 ps | 18.7 ps | 19.1 ps | 19.1 ps | S7, S8, S12 |
 | Clock insertion and skew (`clk`, project's script) | (reported) | SS 392.8 / 74.6 ps, FF 250.3 / 57.2 ps | SS 382.6 / 52.3 ps, FF 245.2 / 51.0 ps | as F13 | F12, F13 |
 | Attribute read latency, feedthrough latency | at most 6, at most 4 | 6, 3 | 6, 3 | 6, 3 | bench |
 | Primitives, fragments, full-slot primitives a clock | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | the same | the same | bench |
 | Readback across a short core reset | every transfer ends, at `hclk` 1.25 to 100 ns | hangs from about 7 ns | hangs from about 7 ns | ends with data or ERROR (test=readback_reset, test=readback_reset_pair) | bench |
-| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | 98,064 | 97,314 synthesized from the fixed RTL; the layout is F13's netlist with the patch | S8, S10 |
+| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | 98,064 | 97,314 synthesized from the fixed RTL; the layout is F13's netlist with the patch | S8, S12 |
 | Utilization, SLVT share | (reported), at most 35% | 66.6%, 11.0% | 67.8%, 12.0% | as F13 | F12, F13 |
-| Wire | (reported) | 1.896 m | 1.958 m | 1.958 m | S7, S8, S10 |
+| Wire | (reported) | 1.896 m | 1.958 m | 1.958 m | S7, S8, S12 |
 | Spare cells | about 1% of the cells' area, every register within about 25 um of a group | none | 102 groups, 196.3 um2 (0.86% of the final cells' area), farthest register 19.7 um | 7 used (F15) | F13, S11 |
-| DRC, LVS | no marker beyond a stock block's | 0 judged markers on at least 399 of 594 windows | 0 judged markers on 119 windows (S8); LVS passes | 0 judged markers on at least 196 windows of F14 (S10, D17); on F15 one draw of 119 windows with none judged, and LVS passes | S8, S10, D17, S11 |
-| Bus plan | every segment positive, every station member within its reach | met | **missed**: one member 51.5 um from its station (reach 50 um) | missed, as F13 | F13, S10 |
-| Hand-off views | read back and agree with the layout | agree | slow view 23.5 ps pessimistic at one hold arc (check: 20 ps) | as F13 | S8, S10 |
+| DRC, LVS | no marker beyond a stock block's | 0 judged markers on at least 399 of 594 windows | 0 judged markers on 119 windows (S8); LVS passes | 0 judged markers on at least 380 of 594 windows (S12, R5, D18 to D24); LVS passes | S8, S12, D18-D24 |
+| Bus plan | every segment positive, every station member within its reach | met | **missed**: one member 51.5 um from its station (reach 50 um) | missed, as F13 | F13, S12 |
+| Hand-off views | read back and agree with the layout | agree | slow view 23.5 ps pessimistic at one hold arc (check: 20 ps); written again with `8acc840`, both corners agree | agree (slow 4.4 ps, fast 2.8 ps at most) | S8, S12 |
 
 Closed: the readback across a short core reset (test=readback_reset hangs
 on release 1.3's RTL from 20 ns and passes on the fix; test=readback_reset_pair
@@ -107,49 +104,42 @@ of the history with F13's MD5 sum at every stage, and release 1.2 rebuilt the
 same way (F12v); on F15, the frozen check with the masks from V4 up kept and
 no cell added, moved or resized, the equivalence check against the
 resynthesized RTL, the rtl check, the crossings and the flow check at both
-corners.
+corners; release 1.3.1 signed off (S12, and R5 with the release bars),
+from a clean clone; the hand-off models' gap at `attr_wr_beat[2]`, traced
+to the router's timing of tied gate inputs.
 
 Open:
 
-* Placed cells: F13 has 138,640, 3.0% over the aim of 134,800 (F12:
-  130,938). The spares add 1,632; the rest comes from the clock tree
+* Placed cells: F13 and F15 have 138,640, 3.0% over the aim of 134,800
+  (F12: 130,938). The spares add 1,632; the rest comes from the clock tree
   stage's setup repair, which on F13 took out 10,009 buffers and put in
-  17,108, mostly inverter pairs, where on F12 it only resized cells. Trial
-  T2 (`-skip_buffer_removal`) still put in 5,022; trial T3, which lets that
-  repair only resize and swap cells, ended at 132,361 placed cells with the
-  flow check passing at both corners, but was not signed off. A metal fix can't remove
-  cells, so the miss stays in release 1.3.1.
+  17,108 where on F12 it only resized cells. Trial T3 (that repair limited
+  to sizing and swaps) ended at 132,361 with the flow check passing; trial
+  T4, the same change on today's netlist, has 129,481 placed cells at global
+  route. Neither is signed off, and a metal fix can't remove cells.
 * Bus plan: the fragment stream's lane station has lane 0's output valid
-  register 51.5 um from the station's median (reach 50 um), pulled west
-  as the read station's register was pulled east; every segment of every
-  bus is positive. A metal fix can't move a register; the pull stage's
-  station list, or a one-register fence as for the read station, is the
-  next all-layer release's step.
-* Hand-off view: the released slow timing model is 23.5 ps more pessimistic
-  than the layout at the hold of `attr_wr_beat[2]` against `clk`, where the
-  check allows 20 ps either way. The router timed two gates on that path
-  whose inputs share a net as switching together, which sign-off does not.
-  The view scripts now time such inputs one by one; the views written again
-  from F13 pass the check at both corners (slow 4.4 ps, fast 2.8 ps at
-  most). No sign-off run has read the new views yet.
-* The release runs (`--release`) were not run on F13, F14 or F15: the
-  machine runs one whole sign-off at a time, and S8, S9 and S10 took the
-  session.
-* DRC: on F14, S10's draw and seed 2 alone (D17) judged at least 196 of
-  the die's 594 windows (33%) with no marker in a judged rule, and F15 had one
-  draw. The 90% that the job asks for was not reached: each draw took 26 to
-  60 minutes beside the whole runs, and the session went to S8, S9 and S10.
-* Release 1.3.1 is not signed off: F15 has had no whole sign-off run, and S10
-  on F14 failed the rtl check only. A whole run of `make signoff-eco
-  SIGNOFF_ARGS=--record` from commit `3206ca8` is the next step, then the
-  release run.
+  register 51.5 um from the station's median (reach 50 um), beside the
+  divider's last valid stage that feeds it; every segment of every bus is
+  positive. Trial T4's fence holds both lanes' valid registers within 4 um of
+  the median at placement. On today's netlist T4 also showed the slot credit
+  registers leaving the west pins, which needs a fence before the next
+  all-layer release is routed.
+* The release run on F13 (release 1.3) was not run: the machine runs one
+  whole sign-off at a time, and S12 and R5 took the session.
+* DRC: ten draws on F15 judged at least 380 of the die's 594 windows (64%)
+  with no marker in a judged rule, short of 90%. Each new draw adds fewer
+  windows; about ten more were needed.
 * STATUS bit 1 shows a core reset that starts while bit 1 is still high from
   the one before as a dip and a short high, as the interface specification
   now says (section Core reset); no transfer hangs and no read returns wrong
   data.
+* The hand-off timing models leave out the speed-up where two inputs of a
+  gate on one net switch together (up to 13 ps a gate on F13), as the block's
+  sign-off does; keep some hold margin at the top's inputs.
 * CI builds today's RTL through the whole flow (`make final`), not release
   1.3.1's metal fix, which needs the repository's history; `make
-  signoff-eco` judges the fix.
+  signoff-eco` judges the fix. CI needs 30 GB of free disk and stops first
+  where it has less.
 
 Release 1.2 (`903a30c`, F12, runs S7 and R4) stays buildable: a clean clone
 rebuilt it with F12's MD5 sum at every stage (run F12v).
