@@ -124,12 +124,28 @@ macros (41.9 mW in all), which gating does not lower.
 
 Beat b of slot s lives in group (3s + b) mod 8 at address s. Since 3 is odd,
 the eight beats of one slot fall in eight different groups, and so does one
-beat of eight consecutive slots. A sequence of slots of one to eight beats
-each, written one beat a clock, visits a group at most twice in any five
-clocks, which the two credits of each group cover with a credit loop of five
-clocks. A group does one access a clock. Reads never wait, because their
-latency is fixed at 6 cycles, and a write that meets a read waits in the
-group's two-entry buffer.
+beat of eight consecutive slots. A group does one access a clock. Reads never
+wait, because their latency is fixed at 6 cycles, and a write that meets a
+read waits in the group's buffer of four entries, which writes its oldest
+entry into the macros in every cycle that no read takes them.
+
+A read of the slot that the group's macros read last, with no newer copy of
+it in the buffer, is answered from the macros' held output and leaves the
+macros to the buffer. A downstream that reads one beat over and over (a
+sprite reading its vertex's attributes) therefore stops no write. A write of
+the held slot into the macros ends the hold, and the next read of that slot
+reads the macros again.
+
+The write ingress keeps four credits for each group and sends its beats in
+order. A group returns a credit in the cycle in which it writes an entry into
+the macros, and the credit middle station brings it back, so a credit spent
+by a beat leaving the ingress is usable again four clocks later (write bus
+station, group entry and write, credit station, count). Four credits thus
+let one group take a beat every clock, in whatever order the upstream takes
+its slots and beat numbers. A group's buffer fills only while the group is
+read at different slots in consecutive cycles, since each such read takes
+the macros. Its beats then wait in the west ingress, and the beats behind
+them wait too.
 
 Clocks, resets and scan
 -----------------------

@@ -365,7 +365,9 @@ module lpu_attr_buffer
     end
   end
 
-  assign idle = ingress_idle & ~read_busy_mid;
+  // Count the east register's read at once, as the other units count theirs, so that a read taken at the edge that
+  // empties the fragment output already shows in the idle flag registered after that edge.
+  assign idle = ingress_idle & ~read_busy_mid & ~rreq_east_valid;
 
   // Two reads never meet at the output
   // The check waits for a known low reset, because a four-state simulation starts with the reset tree unknown.

@@ -28,7 +28,7 @@ module lpu_attr_write_ingress
 );
 
   localparam int DEPTH = 2;
-  localparam int GROUP_CREDITS = 2;
+  localparam int GROUP_CREDITS = 4;
   localparam int QUARTERS = 4;
 
   logic [QUARTERS-1:0]     move_down;
@@ -36,7 +36,7 @@ module lpu_attr_write_ingress
   logic [DEPTH-1:0][6:0]   entry_slot;
   logic [DEPTH-1:0][2:0]   entry_group;
   logic [DEPTH-1:0][255:0] entry_data;
-  logic [GROUPS-1:0][1:0]  credit_count;
+  logic [GROUPS-1:0][2:0]  credit_count;
   logic [GROUPS-1:0]       has_credit;
   logic [GROUPS-1:0]       credit_full;
   logic [SLOTS-1:0]        pending_next;
@@ -99,8 +99,8 @@ module lpu_attr_write_ingress
 
   // Leave in order once the oldest beat's group has a credit
   for (genvar group = 0; group < GROUPS; group++) begin : g_credit
-    assign has_credit[group] = credit_count[group] != 2'd0;
-    assign credit_full[group] = credit_count[group] == 2'(GROUP_CREDITS);
+    assign has_credit[group] = credit_count[group] != 3'd0;
+    assign credit_full[group] = credit_count[group] == 3'(GROUP_CREDITS);
     assign take[group] = entry_valid[0] & (entry_group[0] == group[2:0]) & has_credit[group];
   end
 
@@ -136,11 +136,11 @@ module lpu_attr_write_ingress
   always_ff @(posedge clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       if (rst) begin
-        credit_count[group] <= 2'(GROUP_CREDITS);
+        credit_count[group] <= 3'(GROUP_CREDITS);
       end else if (take[group]) begin
-        credit_count[group] <= credit_count[group] - {1'b0, ~credit_return[group]};
+        credit_count[group] <= credit_count[group] - {2'b0, ~credit_return[group]};
       end else begin
-        credit_count[group] <= credit_count[group] + {1'b0, credit_return[group]};
+        credit_count[group] <= credit_count[group] + {2'b0, credit_return[group]};
       end
     end
   end
