@@ -474,8 +474,16 @@ A beat is written by a transfer on ``attr_wr_*``. The upstream must offer a
 header only after every beat of its slot that the downstream will read has
 been accepted. Setup holds a header while a beat of its slot is still in the
 west ingress or on the write bus, so no read of a slot can overtake that
-slot's own writes. ``attr_wr_ready`` may be low for a few cycles while the
-group that a beat goes to is busy.
+slot's own writes.
+
+The unit takes one beat a clock in any order of slots and beat numbers. A
+group writes a buffered beat into its macros in every cycle in which no read
+takes them, and a read takes them unless it reads the slot that the group
+read last with no newer copy buffered. Reads of one slot and beat in every
+cycle therefore leave the writes at full rate. ``attr_wr_ready`` falls only
+when a group's buffer of four entries is full, which takes reads of that
+group at changing slots in most cycles while its beats arrive. The waiting
+beat, and the beats behind it, then wait in the west ingress.
 
 Reads
 ~~~~~
@@ -509,10 +517,15 @@ Write and read of one beat                  The read returns the data of the
                                             group's port served first
 Writes and reads in one group in one cycle  The read takes the macros, the
                                             write waits in the group's buffer
-                                            (two entries) and a read of that
-                                            beat is answered from the buffer
+                                            (four entries) and a read of that
+                                            beat is answered from the buffer.
+                                            A read of the slot that the group
+                                            read last, with no newer copy
+                                            buffered, leaves the macros to the
+                                            write
 Group buffer full                           The beat waits in the west ingress
-                                            and ``attr_wr_ready`` falls
+                                            and ``attr_wr_ready`` falls (see
+                                            Writes)
 Release and a later write to the slot       The upstream may write only after
                                             the credit, so no conflict
 Table write and setup read of one entry     Old entry, new entry or a mix of
@@ -542,6 +555,9 @@ sends one fragment word a clock:
 * ``LANES`` fragments a clock on longer primitives;
 * one header every eight clocks with eight beats in every slot, the rate of
   the write port.
+
+These rates hold for any order of slots and beat numbers, unless the
+downstream's reads keep a group's macros busy (see Writes).
 
 After a long primitive fills the setup queue, the queue drains at about one
 descriptor a clock and the rate returns to one primitive a clock within 64
