@@ -476,14 +476,15 @@ been accepted. Setup holds a header while a beat of its slot is still in the
 west ingress or on the write bus, so no read of a slot can overtake that
 slot's own writes.
 
-The unit takes one beat a clock in any order of slots and beat numbers. A
-group writes a buffered beat into its macros in every cycle in which no read
-takes them, and a read takes them unless it reads the slot that the group
-read last with no newer copy buffered. Reads of one slot and beat in every
-cycle therefore leave the writes at full rate. ``attr_wr_ready`` falls only
-when a group's buffer of four entries is full, which takes reads of that
-group at changing slots in most cycles while its beats arrive. The waiting
-beat, and the beats behind it, then wait in the west ingress.
+The unit takes one beat a clock in any order of slots and beat numbers. Each
+group has a buffer of four entries and writes its oldest entry into its
+macros in every cycle in which no read takes them. A read takes a group's
+macros unless its beat has a copy in the buffer or it reads the slot that the
+group read last, so reads of one slot and beat in every cycle leave the
+writes at full rate. Reads that do take the macros share the group's one
+access a clock with the writes. A beat waits in the west ingress, and
+``attr_wr_ready`` can fall, while its group's four entries are full or
+spoken for by beats on the way. The beats behind it wait too.
 
 Reads
 ~~~~~
@@ -515,14 +516,15 @@ Write and read of one beat                  The read returns the data of the
                                             newest write accepted before the
                                             slot's header, whichever the
                                             group's port served first
-Writes and reads in one group in one cycle  The read takes the macros, the
+Writes and reads in one group in one cycle  A read with a buffered copy of
+                                            its beat is answered from the
+                                            buffer, and a read of the slot
+                                            that the group read last from the
+                                            macros' held output. Both leave
+                                            the macros to the write. Any other
+                                            read takes the macros, and the
                                             write waits in the group's buffer
-                                            (four entries) and a read of that
-                                            beat is answered from the buffer.
-                                            A read of the slot that the group
-                                            read last, with no newer copy
-                                            buffered, leaves the macros to the
-                                            write
+                                            (four entries)
 Group buffer full                           The beat waits in the west ingress
                                             and ``attr_wr_ready`` falls (see
                                             Writes)

@@ -71,7 +71,7 @@ triangle path crosses the strip in three stations.
      - Output bank held by ``frag_ready``, two-entry skid
      - east band, 470 to 510
    * - Attribute buffer
-     - Eight groups of four 128x64 macros, write ingress with two credits a
+     - Eight groups of four 128x64 macros, write ingress with four credits a
        group, write bus, read request and data buses with matched latency,
        release and credit return
      - along the strip
@@ -116,7 +116,9 @@ clock drew the same 3.79 mW whatever its accesses (run S5), while a group is
 accessed in about 11% of the workload's cycles. The design relies on a macro
 holding its read data while its clock is stopped and while it is written:
 the setup queue keeps the last read word at the macro's output while the
-head stage waits and the tail drains into the macro. The models behave so,
+head stage waits and the tail drains into the macro, and an attribute group
+answers a repeated read from its macros' output while it writes its buffer
+into them (see below). The models behave so,
 and the bench fails with a model that updates the read data on a write, so
 this behaviour must be confirmed for the production macros. The static drop
 limit still takes the every-cycle figures of the specification for the
@@ -125,27 +127,34 @@ macros (41.9 mW in all), which gating does not lower.
 Beat b of slot s lives in group (3s + b) mod 8 at address s. Since 3 is odd,
 the eight beats of one slot fall in eight different groups, and so does one
 beat of eight consecutive slots. A group does one access a clock. Reads never
-wait, because their latency is fixed at 6 cycles, and a write that meets a
-read waits in the group's buffer of four entries, which writes its oldest
-entry into the macros in every cycle that no read takes them.
+wait, because their latency is fixed at 6 cycles. Writes wait in the group's
+buffer, a ring of four entries, which writes its oldest entry into the macros
+in every cycle that no read takes them.
 
-A read of the slot that the group's macros read last, with no newer copy of
-it in the buffer, is answered from the macros' held output and leaves the
-macros to the buffer. A downstream that reads one beat over and over (a
-sprite reading its vertex's attributes) therefore stops no write. A write of
-the held slot into the macros ends the hold, and the next read of that slot
-reads the macros again.
+A read takes the macros only when neither the buffer nor the macros' held
+output answers it. A read of a beat with a copy in the buffer takes the
+newest copy. A read of the slot that the macros read last is answered from
+their held output, and a write of that slot into the macros ends the hold.
+Reads of one beat over and over (a sprite reading its vertex's attributes)
+thus stop no write. An entry keeps its data after its write into the macros
+until a new beat fills it, which the credit loop puts at least three clocks
+later, so a read can take a copy from the entry that is written in the same
+cycle.
 
 The write ingress keeps four credits for each group and sends its beats in
 order. A group returns a credit in the cycle in which it writes an entry into
 the macros, and the credit middle station brings it back, so a credit spent
 by a beat leaving the ingress is usable again four clocks later (write bus
 station, group entry and write, credit station, count). Four credits thus
-let one group take a beat every clock, in whatever order the upstream takes
-its slots and beat numbers. A group's buffer fills only while the group is
-read at different slots in consecutive cycles, since each such read takes
-the macros. Its beats then wait in the west ingress, and the beats behind
-them wait too.
+let one group take a beat every clock while no read takes its macros, in
+whatever order the upstream takes its slots and beat numbers. A beat waits in
+the ingress while its group has no credit, and the beats behind it wait too.
+Reads that take a group's macros share its one access a clock with the
+writes: where the upstream writes one beat a slot to slots of one group and
+the downstream releases each slot by reading that beat, the two halve the
+rate. The buffer has 16 more entries than two a group would, about 4,200
+registers and their multiplexers, the price of the full write rate in any
+order.
 
 Clocks, resets and scan
 -----------------------
