@@ -40,8 +40,10 @@ module lpu_attr_buffer
   logic [6:0]        ingress_slot;
   logic [GROUPS-1:0] ingress_group;
   logic [255:0]      ingress_data;
-  logic [GROUPS-1:0] wcred_mid;
   logic              ingress_idle;
+  logic              wbus_depart;
+  logic [1:0]        wbus_mid_valid;
+  logic [1:0][6:0]   wbus_mid_slot;
 
   lpu_attr_write_ingress u_write_ingress (
     .clk           (clk),
@@ -56,42 +58,99 @@ module lpu_attr_buffer
     .out_slot      (ingress_slot),
     .out_group     (ingress_group),
     .out_data      (ingress_data),
-    .credit_return (wcred_mid),
+    .credit_return (wbus_depart),
+    .station_valid (wbus_mid_valid),
+    .station_slot  (wbus_mid_slot),
     .wr_pending    (wr_pending),
     .idle          (ingress_idle)
   );
 
   // Write bus middle station
-  logic              wbus_mid_valid;
-  logic [6:0]        wbus_mid_slot;
-  logic [GROUPS-1:0] wbus_mid_target;
-  logic [255:0]      wbus_mid_data;
-  logic              wbus_mid_clk;
+  // Two entries, the oldest on the bus. Each group's credits are counted here, and a group returns its credit in
+  // the cycle in which it writes a beat into its macros, so two credits let a group take a beat every clock.
+  logic [1:0][GROUPS-1:0]  wbus_mid_target;
+  logic [1:0][255:0]       wbus_mid_data;
+  logic [3:0]              wbus_mid_move;
+  logic [GROUPS-1:0][1:0]  wcred_mid;
+  logic [GROUPS-1:0]       wbus_has_credit;
+  logic [GROUPS-1:0]       wbus_write;
+  logic [GROUPS-1:0]       group_credit;
+  logic [1:0]              wbus_load;
+  logic                    wbus_full_next;
 
+  for (genvar group = 0; group < GROUPS; group++) begin : g_wbus_credit
+    assign wbus_has_credit[group] = wcred_mid[group] != 2'd0;
+    assign wbus_write[group] = wbus_mid_valid[0] & wbus_mid_target[0][group] & wbus_has_credit[group];
+  end
+
+  assign wbus_depart = |wbus_write;
+
+  // Keep the oldest beat in entry 0, so that the bus leaves straight from registers
+  assign wbus_load[0] = ingress_valid & ~wbus_mid_valid[0] | wbus_depart & (wbus_mid_valid[1] | ingress_valid);
+  assign wbus_load[1] = ingress_valid & wbus_mid_valid[0] & ~wbus_depart;
+  assign wbus_full_next = wbus_mid_valid[0] & ~wbus_depart & (wbus_mid_valid[1] | ingress_valid);
+
+  // wbus_mid_move holds a copy of entry 1's valid bit for each quarter of entry 0's multiplexer
   always_ff @(posedge clk) begin
     if (rst_mid) begin
-      wbus_mid_valid <= 1'b0;
+      wbus_mid_valid <= '0;
+      wbus_mid_move <= '0;
     end else begin
-      wbus_mid_valid <= ingress_valid;
+      wbus_mid_valid[0] <= ingress_valid | wbus_mid_valid[1] | wbus_mid_valid[0] & ~wbus_depart;
+      wbus_mid_valid[1] <= wbus_full_next;
+      wbus_mid_move <= {4{wbus_full_next}};
     end
   end
 
+  for (genvar entry = 0; entry < 2; entry++) begin : g_wbus_entry
+    logic entry_clk;
+
+    lpu_clock_gate u_wbus_mid_gate (
+      .clk         (clk),
+      .enable      (wbus_load[entry]),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    if (entry == 0) begin : g_head
+      always_ff @(posedge entry_clk) begin
+        wbus_mid_slot[0] <= wbus_mid_move[0] ? wbus_mid_slot[1] : ingress_slot;
+        wbus_mid_target[0] <= wbus_mid_move[0] ? wbus_mid_target[1] : ingress_group;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          wbus_mid_data[0][64*quarter +: 64] <= wbus_mid_move[quarter] ? wbus_mid_data[1][64*quarter +: 64]
+                                                                       : ingress_data[64*quarter +: 64];
+        end
+      end
+    end else begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        wbus_mid_slot[1] <= ingress_slot;
+        wbus_mid_target[1] <= ingress_group;
+        wbus_mid_data[1] <= ingress_data;
+      end
+    end
+  end
+
+  // Count each group's credits
   always_ff @(posedge clk) begin
-    wbus_mid_slot <= ingress_slot;
-    wbus_mid_target <= ingress_group;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (rst_mid) begin
+        wcred_mid[group] <= 2'd2;
+      end else begin
+        wcred_mid[group] <= wcred_mid[group] - {1'b0, wbus_write[group]} + {1'b0, group_credit[group]};
+      end
+    end
   end
 
-  lpu_clock_gate u_wbus_mid_gate (
-    .clk         (clk),
-    .enable      (ingress_valid),
-    .reset       (1'b0),
-    .test_enable (scan_en),
-    .gclk        (wbus_mid_clk)
-  );
+  // The west ingress holds a credit for each entry here, so no beat arrives at a full station
+  // The checks wait for a known low reset, because a four-state simulation starts with the reset tree unknown.
+  station_overflow : assert property (@(posedge clk) disable iff (rst_mid !== 1'b0)
+    ingress_valid |-> !wbus_mid_valid[1]);
 
-  always_ff @(posedge wbus_mid_clk) begin
-    wbus_mid_data <= ingress_data;
-  end
+  group_credit_overflow : assert property (@(posedge clk) disable iff (rst_mid !== 1'b0)
+    (group_credit & ~wbus_write & {wcred_mid[7] == 2'd2, wcred_mid[6] == 2'd2, wcred_mid[5] == 2'd2,
+                                   wcred_mid[4] == 2'd2, wcred_mid[3] == 2'd2, wcred_mid[2] == 2'd2,
+                                   wcred_mid[1] == 2'd2, wcred_mid[0] == 2'd2}) == '0);
 
   // Read request east ingress
   // Only the group of the beat, (3 slot + beat) mod 8, is computed ahead of this register. Each group decodes it
@@ -137,30 +196,20 @@ module lpu_attr_buffer
 
   // Groups
   logic [GROUPS-1:0][255:0] group_data;
-  logic [GROUPS-1:0]        group_credit;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     lpu_attr_group u_group (
       .clk      (clk),
       .rst      (rst_mid),
       .scan_en  (scan_en),
-      .wr_valid (wbus_mid_valid & wbus_mid_target[group]),
-      .wr_slot  (wbus_mid_slot),
-      .wr_data  (wbus_mid_data),
+      .wr_valid (wbus_write[group]),
+      .wr_slot  (wbus_mid_slot[0]),
+      .wr_data  (wbus_mid_data[0]),
       .rd_valid (rreq_east_valid & (rreq_east_target == 3'(group))),
       .rd_slot  (rreq_east_slot),
       .rd_data  (group_data[group]),
       .credit   (group_credit[group])
     );
-  end
-
-  // Credit return middle station
-  always_ff @(posedge clk) begin
-    if (rst_mid) begin
-      wcred_mid <= '0;
-    end else begin
-      wcred_mid <= group_credit;
-    end
   end
 
   // Data station valids, west half and east half
@@ -367,7 +416,7 @@ module lpu_attr_buffer
 
   // Count the east register's read at once, as the other units count theirs, so that a read taken at the edge that
   // empties the fragment output already shows in the idle flag registered after that edge.
-  assign idle = ingress_idle & ~read_busy_mid & ~rreq_east_valid;
+  assign idle = ingress_idle & ~|wbus_mid_valid & (wcred_mid == {GROUPS{2'd2}}) & ~read_busy_mid & ~rreq_east_valid;
 
   // Two reads never meet at the output
   // The check waits for a known low reset, because a four-state simulation starts with the reset tree unknown.

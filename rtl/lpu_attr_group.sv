@@ -21,7 +21,7 @@ module lpu_attr_group (
   output logic         credit
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
   localparam int MACROS = 4;
 
   logic [DEPTH-1:0]                    entry_valid;
@@ -122,8 +122,8 @@ module lpu_attr_group (
   end
 
   // Fill the entries in a ring
-  // An entry keeps its data after its write into the macros until the credit has gone round the loop and a new
-  // beat fills it, at least three clocks later, so a read may take its data from it at the next edge.
+  // An entry keeps its data after its write into the macros until its credit has gone to the middle station and
+  // a new beat fills it, at the end of the next clock at the earliest, so a read may still take its copy then.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
 

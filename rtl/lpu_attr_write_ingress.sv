@@ -20,15 +20,17 @@ module lpu_attr_write_ingress
   output logic [GROUPS-1:0] out_group,
   output logic [255:0]      out_data,
 
-  // Group credits from the middle station
-  input  logic [GROUPS-1:0] credit_return,
+  // Middle station entries, returned as they leave, and the slots they hold
+  input  logic              credit_return,
+  input  logic [1:0]        station_valid,
+  input  logic [1:0][6:0]   station_slot,
 
   output logic [SLOTS-1:0]  wr_pending,
   output logic              idle
 );
 
   localparam int DEPTH = 2;
-  localparam int GROUP_CREDITS = 4;
+  localparam int STATION_CREDITS = 2;
   localparam int QUARTERS = 4;
 
   logic [QUARTERS-1:0]     move_down;
@@ -36,15 +38,12 @@ module lpu_attr_write_ingress
   logic [DEPTH-1:0][6:0]   entry_slot;
   logic [DEPTH-1:0][2:0]   entry_group;
   logic [DEPTH-1:0][255:0] entry_data;
-  logic [GROUPS-1:0][2:0]  credit_count;
-  logic [GROUPS-1:0]       has_credit;
-  logic [GROUPS-1:0]       credit_full;
+  logic [1:0]              credit_count;
   logic [SLOTS-1:0]        pending_next;
 
   logic              accept;
   logic [2:0]        in_group;
   logic              leave;
-  logic [GROUPS-1:0] take;
   logic [DEPTH-1:0]  load;
   logic              full_next;
 
@@ -97,14 +96,8 @@ module lpu_attr_write_ingress
     assign entry_data[entry] = data_q;
   end
 
-  // Leave in order once the oldest beat's group has a credit
-  for (genvar group = 0; group < GROUPS; group++) begin : g_credit
-    assign has_credit[group] = credit_count[group] != 3'd0;
-    assign credit_full[group] = credit_count[group] == 3'(GROUP_CREDITS);
-    assign take[group] = entry_valid[0] & (entry_group[0] == group[2:0]) & has_credit[group];
-  end
-
-  assign leave = |take;
+  // Leave in order while the middle station has a free entry
+  assign leave = entry_valid[0] & (credit_count != 2'd0);
 
   assign out_valid = leave;
   assign out_slot = entry_slot[0];
@@ -132,20 +125,16 @@ module lpu_attr_write_ingress
     end
   end
 
-  // Count credits per group, with the late take as the last select
+  // Count the middle station's free entries
   always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      if (rst) begin
-        credit_count[group] <= 3'(GROUP_CREDITS);
-      end else if (take[group]) begin
-        credit_count[group] <= credit_count[group] - {2'b0, ~credit_return[group]};
-      end else begin
-        credit_count[group] <= credit_count[group] + {2'b0, credit_return[group]};
-      end
+    if (rst) begin
+      credit_count <= 2'(STATION_CREDITS);
+    end else begin
+      credit_count <= credit_count - {1'b0, leave} + {1'b0, credit_return};
     end
   end
 
-  // Mark slots with a beat at the pins or in the ingress
+  // Mark slots with a beat at the pins, in the ingress or in the middle station
   always_comb begin
     pending_next = '0;
     if (accept) begin
@@ -154,6 +143,11 @@ module lpu_attr_write_ingress
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (entry_valid[entry]) begin
         pending_next[entry_slot[entry]] = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < 2; entry++) begin
+      if (station_valid[entry]) begin
+        pending_next[station_slot[entry]] = 1'b1;
       end
     end
   end
@@ -167,11 +161,11 @@ module lpu_attr_write_ingress
   end
 
   // Empty when no entry waits and every credit is home
-  assign idle = ~|entry_valid & &credit_full;
+  assign idle = ~|entry_valid & (credit_count == 2'(STATION_CREDITS));
 
-  // No credit returns to a group that holds both
+  // No credit returns to a full count
   // The check waits for a known low reset, because a four-state simulation starts with the reset tree unknown.
   credit_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (credit_return & credit_full & ~take) == '0);
+    credit_return |-> credit_count != 2'(STATION_CREDITS));
 
 endmodule
