@@ -473,18 +473,21 @@ Writes
 A beat is written by a transfer on ``attr_wr_*``. The upstream must offer a
 header only after every beat of its slot that the downstream will read has
 been accepted. Setup holds a header while a beat of its slot is still in the
-west ingress or on the write bus, so no read of a slot can overtake that
-slot's own writes.
+west ingress or on the write bus, including its middle station, so no read of
+a slot can overtake that slot's own writes.
 
 The unit takes one beat a clock in any order of slots and beat numbers. Each
-group has a buffer of four entries and writes its oldest entry into its
-macros in every cycle in which no read takes them. A read takes a group's
-macros unless its beat has a copy in the buffer or it reads the slot that the
-group read last, so reads of one slot and beat in every cycle leave the
-writes at full rate. Reads that do take the macros share the group's one
-access a clock with the writes. A beat waits in the west ingress, and
-``attr_wr_ready`` can fall, while its group's four entries are full or
-spoken for by beats on the way. The beats behind it wait too.
+group writes its oldest buffered beat into its macros in every cycle in which
+no read takes them. A read takes a group's macros unless its beat has a copy
+in the group's buffer or it reads the slot that the group read last, so reads
+of one slot and beat in every cycle leave the writes at full rate. Reads that
+do take the macros share the group's one access a clock with the writes. A
+group's buffer holds two beats. A beat waits in the middle station while its
+group's buffer is full or spoken for by beats on the way, the beats behind it
+wait too, and ``attr_wr_ready`` can fall. While the downstream reads
+one group at changing slots in every cycle, that group writes nothing, so a
+downstream must not do so while it waits for a fragment whose header is held
+behind such a beat.
 
 Reads
 ~~~~~
@@ -524,10 +527,11 @@ Writes and reads in one group in one cycle  A read with a buffered copy of
                                             the macros to the write. Any other
                                             read takes the macros, and the
                                             write waits in the group's buffer
-                                            (four entries)
-Group buffer full                           The beat waits in the west ingress
-                                            and ``attr_wr_ready`` falls (see
-                                            Writes)
+                                            (two entries)
+Group buffer full                           The beat waits in the write bus
+                                            middle station, the beats behind
+                                            it wait, and ``attr_wr_ready`` can
+                                            fall (see Writes)
 Release and a later write to the slot       The upstream may write only after
                                             the credit, so no conflict
 Table write and setup read of one entry     Old entry, new entry or a mix of

@@ -71,8 +71,8 @@ triangle path crosses the strip in three stations.
      - Output bank held by ``frag_ready``, two-entry skid
      - east band, 470 to 510
    * - Attribute buffer
-     - Eight groups of four 128x64 macros, write ingress with four credits a
-       group, write bus, read request and data buses with matched latency,
+     - Eight groups of four 128x64 macros, write ingress, write bus with a
+       two-entry middle station that holds each group's credits, read request and data buses with matched latency,
        release and credit return
      - along the strip
    * - Feedthrough
@@ -128,7 +128,7 @@ Beat b of slot s lives in group (3s + b) mod 8 at address s. Since 3 is odd,
 the eight beats of one slot fall in eight different groups, and so does one
 beat of eight consecutive slots. A group does one access a clock. Reads never
 wait, because their latency is fixed at 6 cycles. Writes wait in the group's
-buffer, a ring of four entries, which writes its oldest entry into the macros
+buffer, a ring of two entries, which writes its oldest entry into the macros
 in every cycle that no read takes them.
 
 A read takes the macros only when neither the buffer nor the macros' held
@@ -137,24 +137,22 @@ newest copy. A read of the slot that the macros read last is answered from
 their held output, and a write of that slot into the macros ends the hold.
 Reads of one beat over and over (a sprite reading its vertex's attributes)
 thus stop no write. An entry keeps its data after its write into the macros
-until a new beat fills it, which the credit loop puts at least three clocks
-later, so a read can take a copy from the entry that is written in the same
-cycle.
+until a new beat fills it, at the end of the next clock at the earliest, so
+a read can take a copy from the entry that is written in the same cycle.
 
-The write ingress keeps four credits for each group and sends its beats in
-order. A group returns a credit in the cycle in which it writes an entry into
-the macros, and the credit middle station brings it back, so a credit spent
-by a beat leaving the ingress is usable again four clocks later (write bus
-station, group entry and write, credit station, count). Four credits thus
-let one group take a beat every clock while no read takes its macros, in
-whatever order the upstream takes its slots and beat numbers. A beat waits in
-the ingress while its group has no credit, and the beats behind it wait too.
-Reads that take a group's macros share its one access a clock with the
-writes: where the upstream writes one beat a slot to slots of one group and
-the downstream releases each slot by reading that beat, the two halve the
-rate. The buffer has 16 more entries than two a group would, about 4,200
-registers and their multiplexers, the price of the full write rate in any
-order.
+The write ingress sends its beats in order to the write bus middle station,
+a queue of two entries whose oldest drives the bus, and holds a credit for
+each entry. The station counts two credits for each group. A group returns a
+credit in the cycle in which it writes an entry into its macros, and the
+station adds it at the next edge, so a credit spent on a beat is usable again
+two clocks later. Two credits thus let one group take a beat every clock
+while no read takes its macros, in whatever order the upstream takes its
+slots and beat numbers. A beat waits in the station while its group has no
+credit, and the beats behind it wait too. Reads that take a group's macros
+share its one access a clock with the writes: where the upstream writes one
+beat a slot to slots of one group and the downstream releases each slot by
+reading that beat, the two halve the rate, and reads of one group at
+changing slots in every cycle stop its writes for as long as they last.
 
 Clocks, resets and scan
 -----------------------
