@@ -125,7 +125,9 @@ Second review
        could write the table entry of a corrupted address.
      - high
      - The fabric reset is the OR of ``hresetn`` and its two-flop copy, so
-       it asserts on a clock edge and releases at once.
+       it asserts on a clock edge, provided ``hresetn`` stays high for at
+       least two ``hclk`` cycles after each release (interface
+       specification, Fabric reset), and releases at once.
      - ``test=fabric_reset``
    * - The stipple phase carried over between independent list segments.
      - medium

@@ -30,33 +30,42 @@ Core reset
 
 ``rst_n`` is asserted asynchronously and may be released at any time. It is
 synchronized to ``clk`` by two stages and then passes a three-stage reset tree,
-so the core leaves reset a fixed time after ``rst_n`` rises. Call E1 the first
-rising edge of ``clk`` at which ``rst_n`` is sampled high. The first transfer
-that the core accepts on any core port is one presented in the cycle after
-edge E5 (it is sampled at E6). ``hdr_ready`` and ``attr_wr_ready`` are low up
-to E5 and may rise after it. A transfer on ``attr_rreq`` or ``ft_in``
-presented before that cycle is ignored. ``rst_n`` must be held low for at
-least 8 cycles of ``clk`` with ``clk`` running.
+so the core's registers take their reset values at the fourth rising edge of
+``clk`` after ``rst_n`` falls. Up to that edge the core ports work as usual,
+except that ``hdr_ready``, ``attr_wr_ready``, ``attr_rdata_valid`` and
+``attr_cred_valid`` are already low in the cycle before it. Whatever the core
+has taken by then and not yet delivered is lost with the reset.
+
+The core leaves reset a fixed time after ``rst_n`` rises. Call E1 the first
+rising edge of ``clk`` at which ``rst_n`` is sampled high. ``hdr_ready`` and
+``attr_wr_ready`` rise at E5, so the first transfer that the core accepts on
+any core port is one presented in the cycle after E5 (it is sampled at E6). A
+transfer on ``attr_rreq`` or ``ft_in`` presented before that cycle is ignored.
+``rst_n`` must be held low for at least 8 cycles of ``clk`` with ``clk``
+running.
 
 A core reset alone:
 
 * empties every queue, pipeline and buffer of the core, holds ``hdr_ready``
   and ``attr_wr_ready`` low, drops read requests in flight (no read data and
   no credit comes back for them) and returns no credit;
-* leaves the contents of the attribute buffer and the line-state table as
-  they are, but after it the upstream owns all 128 slots and no credit is owed;
+* leaves the line-state table and the beats that have reached the attribute
+  buffer as they are. Beats still in the write path (the west ingress and the
+  group buffers) are lost and must be written again before a header uses their
+  slot. After the reset the upstream owns all 128 slots and no credit is owed;
 * leaves the AHB-Lite port working. STATUS bit 1 shows the reset as given
   below, and a table read answers with ERROR while bit 1 is high.
 
-While the core reset is asserted the hold rules of the outputs do not apply:
+The hold rules of the outputs lapse from the third ``clk`` edge after
+``rst_n`` falls and apply again from the cycle after E5. In between,
 ``attr_rdata``, ``attr_cred_slot``, ``frag_data`` and ``ft_out_data`` can
-change while the reset is asserted, with their valid bits low.
+change with their valid bits low.
 
 STATUS bit 1 shows every core reset, however short and whatever the period of
 ``hclk``. The core sets a reset flag at the fourth rising edge of ``clk`` after
-``rst_n`` falls, where its registers take their reset values. Bit 1 is that
-flag synchronized into ``hclk`` by two stages, and the core clears the flag
-once it has left reset and its own two-stage copy of bit 1 on ``clk`` is high.
+``rst_n`` falls, with the reset of its registers. Bit 1 is that flag
+synchronized into ``hclk`` by two stages, and the core clears the flag once it
+has left reset and its own two-stage copy of bit 1 on ``clk`` is high.
 
 For a core reset that starts while bit 1 is low, bit 1:
 
@@ -94,14 +103,19 @@ Fabric reset
 
 ``hresetn`` is asserted asynchronously and released synchronously to ``hclk``,
 as AHB requires, and must be held low for at least three cycles of ``hclk``.
-The fabric logic is reset from the logical OR of ``hresetn`` and a two-flop
+Once released, it must stay high for at least two cycles of ``hclk``. The
+fabric logic is reset from the logical OR of ``hresetn`` and a two-flop
 synchronized copy of it, so the reset takes effect on the second ``hclk`` edge
-after ``hresetn`` falls and ends as soon as ``hresetn`` rises. The slave takes
-a transfer whose address phase is in the first cycle after ``hresetn`` rises.
+after ``hresetn`` falls and ends as soon as ``hresetn`` rises. The copy stays
+low for two edges after a release, and a new fall in that time would reach the
+fabric registers at once, between edges. The slave takes a transfer whose
+address phase is in the first cycle after ``hresetn`` rises.
 
 A fabric reset alone returns the AHB-Lite slave to idle with
 ``ahb_hreadyout`` high, leaves the table contents alone, and leaves the core
-running. A table readback in flight is dropped on the fabric side, and the
+running. A table write whose data phase ends at the third ``hclk`` edge after
+``hresetn`` falls or later is dropped, and one whose data phase ended earlier
+is written. A table readback in flight is dropped on the fabric side, and the
 core side finishes it without effect.
 
 Ports
@@ -164,7 +178,7 @@ Bits      Field  Meaning
 123       last   Last vertex of a strip or list
 129:124   ver    Line-state version
 136:130   slot   Attribute slot of the vertex
-191:137          Reserved, zero
+191:137          Reserved, not read
 ========= ====== ==============================================================
 
 Pixel (i, j) covers x in [i, i + 1) and y in [j, j + 1), and its center is at
@@ -209,31 +223,41 @@ Address       Name   Access   Contents
 ============= ====== ======== =================================================
 
 Reads of ID and STATUS and every write complete with zero wait states. Byte
-and halfword writes change only their bytes of the entry. A table read is a
-readback through the core. The slave inserts wait states while the request
-crosses to ``clk``, takes the table's read port for one cycle and returns, and
-then completes with the word. Subword reads return the whole word.
+and halfword writes change only their bytes of the entry. The bytes are
+little-endian, with ``ahb_haddr[1:0]`` selecting the byte (byte 0 in bits
+7:0). A table read is a readback through the core. The slave inserts wait
+states while the request crosses to ``clk``, takes the table's read port for
+one cycle and returns, and then completes with the word. The wait states last
+at most 5 ``hclk`` cycles plus 8 ``clk`` cycles, or 7 ``hclk`` cycles plus 13
+``clk`` cycles for the first table read after a fabric reset that met a
+readback. Subword reads return the whole word.
 
 Idle (STATUS bit 0) is high when the core holds no header (an open strip or
 list counts as held), no primitive, no descriptor, no fragment, no attribute
-beat in its write path and no attribute read or release in flight. It is
-synchronized into ``hclk``, so it lags the core by up to three ``hclk`` cycles.
-Bit 1 is high from shortly after a core reset starts until shortly after the
-core has left it, with the bounds and the case of back-to-back resets given in
-section Core reset. After a core reset, wait for bit 1 to fall before you read
-the table; a table read that still meets a core reset ends with ERROR.
+beat in its write path and no attribute read or release in flight. A read
+presented in cycle n is in flight from the edge that takes it until its data
+has left in cycle n + 6. Bit 0 is synchronized into ``hclk``, so it lags the
+core by up to three ``hclk`` cycles, and it can read either value while bit 1
+is high. Bit 1 is high from shortly after a core reset starts until shortly
+after the core has left it, with the bounds and the case of back-to-back resets
+given in section Core reset. A STATUS read shows both bits as synchronized at
+the end of its address phase. After a core reset, wait for bit 1 to fall before
+you read the table; a table read that still meets a core reset ends with ERROR.
 
-These transfers get the two-cycle ERROR response and have no effect: any
+These transfers have no effect and get the two-cycle ERROR response, without
+wait states except for a table read still pending when bit 1 rises: any
 address not in the table above, a write to ID or STATUS, a transfer wider
 than 32 bits (``ahb_hsize`` above 2), a transfer whose address is not aligned
 to its size, a table read taken while STATUS bit 1 is high, and a table read
 still pending when bit 1 rises. ``ahb_hrdata`` is zero except in the last
 data-phase cycle of a read with an OKAY response.
 
-A table write never waits for the core. Change an entry only while no header
-in flight uses its version, for example by moving to a new version or by
-waiting for idle. A primitive whose entry is written while setup reads it can
-get the old entry, the new one or a mix of the two halves.
+A table write never waits for the core. It reaches the table at the ``hclk``
+edge after its data phase, and a header taken after that edge uses the new
+entry. Change an entry only while no header in flight uses its version, for
+example by moving to a new version or by waiting for idle. A primitive whose
+entry is written while setup reads it can get the old entry, the new one or a
+mix of the two halves.
 
 Primitive assembly
 ------------------
@@ -288,13 +312,22 @@ Major axis and direction
 ``dM = M1 - M0`` and ``dm = m1 - m0``. The line runs in the negative
 direction when ``dM < 0``. A segment with ``dM = 0`` has no columns.
 
-Columns (diamond-exit rule)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Columns
+~~~~~~~
 
 A segment draws one column for every column center c = 256i + 128 that lies
-in the half-open interval from M0 to M1 (M0 included, M1 excluded), so a
-shared strip vertex is drawn by exactly one of its two segments, and the
-endpoints are trimmed as by the diamond-exit rule for thin lines.
+in the half-open interval from M0 to M1 (M0 included, M1 excluded). Where two
+segments of a strip run the same way along the same major axis, their shared
+vertex is drawn by exactly one of them. Where a strip turns back at a vertex
+off a column center, the joint pixel can be sent twice, and where it changes
+its major axis, the joint can be drawn by both segments, one or neither.
+
+This rule is not OpenGL's diamond-exit rule but one of the alternatives that
+OpenGL allows (Basic Line Segment Rasterization): fragments within one unit of
+the diamond-exit rule's, a count within one, one fragment a column, and no
+duplicate at the joint of two segments that keep their direction. For example,
+a segment from x = 10.54 to 20.54 pixels along a row center gives columns 11
+to 20, where the diamond-exit rule gives 10 to 19.
 
 * Positive direction: ``i_first = ceil((M0 - 128) / 256)``,
   ``i_end = ceil((M1 - 128) / 256)``, ``K_full = i_end - i_first``, and
@@ -368,12 +401,14 @@ Depth
 Perspective-correct parameter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parameter runs from 0 at vertex 0 to 1 at vertex 1, sampled at column
-centers, corrected by 1/w. Each inv_w is reduced to a 12-bit mantissa
-``a = {exp != 0, frac[22:12]}`` with its 8-bit exponent field ``e`` (the sign
-is ignored). With ``e_max = max(e0, e1)``, ``q0 = a0 >> min(e_max - e0, 12)``
-and ``q1 = a1 >> min(e_max - e1, 12)``. For visible column k with
-``n = k_skip + k``:
+The parameter runs from 0 at vertex 0 to 1 at vertex 1, corrected by 1/w. At
+column n it is sampled at u / D = (2n + 1) / (2 K_full) of the way from vertex
+0 to vertex 1, the middle of the n-th of K_full equal steps, which can lie up
+to half a column from the column's center. Each inv_w is reduced to a 12-bit
+mantissa ``a = {exp != 0, frac[22:12]}`` with its 8-bit exponent field ``e``
+(the sign is ignored). With ``e_max = max(e0, e1)``,
+``q0 = a0 >> min(e_max - e0, 12)`` and ``q1 = a1 >> min(e_max - e1, 12)``. For
+visible column k with ``n = k_skip + k``:
 
 * ``u = 2n + 1``, ``D = 2 K_full``
 * ``num = u * q1``, ``den = (D - u) * q0 + num``
@@ -482,11 +517,11 @@ Reads
 
 A request on ``attr_rreq_*`` presented in cycle n returns the beat on
 ``attr_rdata`` with ``attr_rdata_valid`` in cycle n + 6, for every slot and
-beat, with no other condition. The data is that of the newest write of the
-beat accepted before the header that uses the slot. The downstream reads a
-slot only after it has received a fragment of a primitive that uses the slot
-and before it returns the slot. A read of a beat never written since the slot
-was last returned gives unspecified data.
+beat, with no other condition. The data is that of the newest write of the beat
+accepted before the header that uses the slot and not lost to a core reset (see
+Core reset). The downstream reads a slot only after it has received a fragment
+of a primitive that uses the slot and before it returns the slot. A read of a
+beat never written since the slot was last returned gives unspecified data.
 
 Release and credit
 ~~~~~~~~~~~~~~~~~~
@@ -494,8 +529,13 @@ Release and credit
 A read with ``attr_rreq_last`` set releases its slot after its data has been
 read. The slot leaves as ``attr_cred_valid`` with ``attr_cred_slot`` exactly 3
 cycles after the request was presented (a request in cycle n gives the credit
-in cycle n + 3), one credit a cycle, in the order of the releasing reads. The downstream releases each slot once, after its last
-read of the slot, and only for a slot that a record with a retire bit named.
+in cycle n + 3), one credit a cycle, in the order of the releasing reads. The
+downstream releases each slot once, after its last read of the slot, and only
+for a slot that a record with a retire bit named. Because a core reset can come
+alone, the downstream's fragment and slot state must be reset with ``rst_n``,
+so that after a core reset it reads and releases no slot named before it. A
+release of such a slot would return a credit for a slot that the upstream
+already owns and may be using again, so the upstream could hand it out twice.
 
 Ordering and conflicts
 ----------------------
@@ -543,6 +583,12 @@ sends one fragment word a clock:
 * one header every eight clocks with eight beats in every slot, the rate of
   the write port.
 
+A word whose lanes are all clipped takes its clock like a sent one, so a line
+along the edge of the screen can send nothing for thousands of clocks.
+
 After a long primitive fills the setup queue, the queue drains at about one
-descriptor a clock and the rate returns to one primitive a clock within 64
-clocks plus the credit loop.
+descriptor a clock, and the unit takes one header a clock again at most 45
+clocks after the long primitive's last word leaves. In an otherwise empty unit,
+the first word of a primitive whose last header is taken in cycle n leaves in
+cycle n + 54, whatever its ``k_skip`` and ``K_full``, unless all its lanes are
+clipped.
