@@ -255,11 +255,12 @@ whole die, your own grid must not run M9 straps across the block.
 
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
-drop, from its M9 straps to its cell rails, at 1.77% of the supply on VDD and
-0.76% on VSS on the final layout (run S7). That is the share of each rail's 2%
-budget that the block uses, so your grid, from the supply to the straps, must
-stay within 0.23 points on VDD and 1.24 points on VSS. The figures rest on the macros' power
-from their typical views and are estimates (section Estimates and limits).
+drop, from its M9 straps to its cell rails, at 0.80% of the supply on VDD and
+0.98% on VSS on the final layout (run S12). That is the share of each rail's
+2% budget that the block uses, so your grid, from the supply to the straps,
+must stay within 1.20 points on VDD and 1.02 points on VSS. The figures rest on
+the macros' power from their typical views and are estimates (section
+Estimates and limits).
 
 Clocks
 ------
@@ -342,7 +343,7 @@ three ``clk`` edges after the synchronizer. Hold ``rst_n`` low for at least 8
 cycles of ``clk`` with ``clk`` running. Call E1 the first rising edge of
 ``clk`` at which ``rst_n`` is sampled high. The core accepts its first
 transfer on any core port in the cycle after edge E5, sampled at E6.
-``hdr_ready`` and ``attr_wr_ready`` stay low up to E5, and a transfer on
+``hdr_ready`` and ``attr_wr_ready`` rise at E5, and a transfer on
 ``attr_rreq`` or ``ft_in`` presented before the cycle after E5 is ignored.
 
 ``rst_n`` has no budget of its own. Inside the block it reaches only the
@@ -355,13 +356,16 @@ Fabric reset
 
 ``hresetn`` resets the AHB-Lite slave. You may assert it asynchronously, but
 you must release it synchronously to ``hclk``, inside its 280 ps budget, and
-hold it low for at least three cycles of ``hclk``. The fabric registers are
-reset from the OR of ``hresetn`` and its two-flop synchronized copy
+hold it low for at least three cycles of ``hclk``. Once you release it, keep
+it high for at least two cycles of ``hclk``. The fabric registers are reset
+from the OR of ``hresetn`` and its two-flop synchronized copy
 (``rtl/lpu_fabric_reset.sv``), so the reset takes effect on the second
 ``hclk`` edge after ``hresetn`` falls, once the copy is low too, and resets
-the registers at the third, while it ends as soon as ``hresetn`` rises.
-The slave takes a transfer whose address phase is in the first cycle after
-``hresetn`` rises.
+the registers at the third, while it ends as soon as ``hresetn`` rises. For
+two edges after a release the copy is still low, so a new fall in that time
+would reach the registers at once, between edges, and could cut a table write
+taken in the first cycle after the release. The slave takes a transfer whose
+address phase is in the first cycle after ``hresetn`` rises.
 
 The fabric reset does not reset the STATUS synchronizer or the core's reset
 flag behind STATUS bit 1. A core reset that meets a fabric reset therefore
@@ -377,16 +381,24 @@ One domain alone
 Either reset can be asserted alone; the other domain keeps running. A core
 reset alone does this at the ports:
 
-* ``hdr_ready`` and ``attr_wr_ready`` are low, and ``frag_valid``,
+* Up to the fourth ``clk`` edge after ``rst_n`` falls, where the core's
+  registers are reset, the core ports work as usual, except that
+  ``hdr_ready``, ``attr_wr_ready``, ``attr_rdata_valid`` and
+  ``attr_cred_valid`` are already low in the cycle before that edge. Every
+  queue, pipeline and buffer of the core is then emptied, so whatever the core
+  has taken and not yet delivered is lost. A read request in flight gets no
+  read data and no credit, and a feedthrough word in flight does not leave.
+* From that edge until E5, ``hdr_ready``, ``attr_wr_ready``, ``frag_valid``,
   ``attr_rdata_valid``, ``attr_cred_valid`` and ``ft_out_valid`` are low.
   ``attr_rdata``, ``attr_cred_slot``, ``frag_data`` and ``ft_out_data`` may
-  change while the reset is asserted (the feedthrough's east station holds
-  its last word). Every queue, pipeline and buffer of the core is emptied:
-  a feedthrough word in flight is lost, and a read request in flight gets no
-  read data and no credit.
+  change with their valid bits low from the third ``clk`` edge after
+  ``rst_n`` falls (the feedthrough's east station holds its last word), and
+  their hold rules apply again from the cycle after E5.
 * No credit comes back for the slots that the upstream had written: after the
-  reset the upstream owns all 128 slots and no credit is owed. The contents
-  of the attribute buffer and of the line-state table stay as they were.
+  reset the upstream owns all 128 slots and no credit is owed. The line-state
+  table and the beats that have reached the attribute buffer stay as they
+  were. Beats still in the write path are lost, so write them again before a
+  header uses their slot.
 * After the reset no fragment, read word, credit or feedthrough word leaves
   until new traffic causes it.
 * The AHB-Lite port keeps working. STATUS bit 1 rises at most three ``hclk``
@@ -405,9 +417,9 @@ reset alone does this at the ports:
 A fabric reset alone does this at the ports:
 
 * The slave returns to idle with ``ahb_hreadyout`` high, ``ahb_hresp`` low
-  (OKAY) and ``ahb_hrdata`` zero. A table write whose data phase meets the
-  reset is dropped; one already registered is finished. The table contents
-  stay.
+  (OKAY) and ``ahb_hrdata`` zero. A table write whose data phase ends at the
+  third ``hclk`` edge after ``hresetn`` falls or later is dropped, and one
+  whose data phase ended earlier is written. The table contents stay.
 * A table readback in flight is dropped on the fabric side; the core side
   finishes its handshake without effect.
 * The core ports are not affected: the core keeps taking headers, beats and
@@ -493,6 +505,11 @@ protocol passes them between the upstream (west) and the downstream (east):
   in cycle n gives the credit in cycle n + 3), one credit a cycle, in the
   order of the releasing reads. ``attr_cred_slot`` holds while
   ``attr_cred_valid`` is low.
+* The downstream's fragment and slot state is reset with ``rst_n``, so that
+  after a core reset it reads and releases no slot named before it. The core
+  reset can come alone, and a release of such a slot would return a credit
+  for a slot that the upstream already owns and may be using again, so the
+  upstream could hand it out twice.
 
 Timing models
 -------------
