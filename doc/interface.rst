@@ -515,8 +515,10 @@ a slot can overtake that slot's own writes.
 The unit takes one beat a clock in any order of slots and beat numbers. Each
 group writes its oldest buffered beat into its macros in every cycle in which
 no read takes them. A read takes a group's macros unless its beat has a copy
-in the group's buffer or it reads the slot that the group read last, so reads
-of one slot and beat in every cycle leave the writes at full rate. Reads that
+in the group's buffer, when the newest copy answers it, or it reads the slot
+that the group's macros read last, when their held output answers it. A write
+of that slot into the macros ends the hold. Reads of one slot and beat in
+every cycle therefore leave the writes at full rate. Reads that
 do take the macros share the group's one access a clock with the writes. A
 group's buffer holds two beats. A beat waits in the middle station while its
 group's buffer is full or spoken for by beats on the way, the beats behind it
@@ -562,10 +564,12 @@ Write and read of one beat                  The read returns the data of the
                                             group's port served first
 Writes and reads in one group in one cycle  A read with a buffered copy of
                                             its beat is answered from the
-                                            buffer, and a read of the slot
-                                            that the group read last from the
-                                            macros' held output. Both leave
-                                            the macros to the write. Any other
+                                            newest copy, and a read of the
+                                            slot that the group's macros read
+                                            last, with no write of it into
+                                            the macros since, from their held
+                                            output. Both leave the macros to
+                                            the write. Any other
                                             read takes the macros, and the
                                             write waits in the group's buffer
                                             (two entries)

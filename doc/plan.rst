@@ -136,16 +136,20 @@ output answers it. A read of a beat with a copy in the buffer takes the
 newest copy. A read of the slot that the macros read last is answered from
 their held output, and a write of that slot into the macros ends the hold.
 Reads of one beat over and over (a sprite reading its vertex's attributes)
-thus stop no write. An entry keeps its data after its write into the macros
-until a new beat fills it, at the end of the next clock at the earliest, so
-a read can take a copy from the entry that is written in the same cycle.
+thus stop no write. A read takes a copy only from an entry that is not yet
+written into the macros. The copy reaches the read data a clock later, and an
+entry written into the macros in the read's cycle keeps its data until a new
+beat fills it at the end of that next clock at the earliest, so the buffer
+may write that entry in the same cycle.
 
 The write ingress sends its beats in order to the write bus middle station,
 a queue of two entries whose oldest drives the bus, and holds a credit for
-each entry. The station counts two credits for each group. A group returns a
-credit in the cycle in which it writes an entry into its macros, and the
-station adds it at the next edge, so a credit spent on a beat is usable again
-two clocks later. Two credits thus let one group take a beat every clock
+each entry. The station returns an entry's credit in the cycle in which its
+beat leaves on the bus, and the ingress adds it at the next edge. The station
+counts two credits for each group. A group returns a credit in the cycle in
+which it writes an entry into its macros, and the station adds it at the next
+edge, so a credit spent on a beat is usable again two clocks later at either
+end. Two credits thus let one group take a beat every clock
 while no read takes its macros, in whatever order the upstream takes its
 slots and beat numbers. A beat waits in the station while its group has no
 credit, and the beats behind it wait too. Reads that take a group's macros
