@@ -24,7 +24,8 @@ The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator. Each run has a watchdog and ends with ``BENCH PASS``
 only if every check passed. The first ten runs take about 7.4 s of
 simulation, and test=readback_reset about 1.2 s more. test=readback_reset_pair
-took 3.3 s on a busy machine, where test=readback_reset took 1.7 s.
+took 3.3 s on a busy machine, where test=readback_reset took 1.7 s. The four
+runs of the attribute write path and STATUS idle take under 0.5 s each.
 
 ======================== ===========================================================
 Run                      Contents
@@ -58,7 +59,34 @@ test=readback_reset_pair Pairs of core resets of 8 to 12 ``clk`` cycles, the sec
                          polled every cycle through each pair, and table readbacks
                          back to back through every third gap; the short case at
                          6.5 ns. Fails at 1.25 ns (see below)
+test=attr_rate (two)     Points of one fragment and one beat with the slots taken
+                         eight apart (0, 8, ..., 120, 1, 9, ...) and reused in the
+                         order of their credits, taken at random, and in ring order
+                         with a random beat, then eight-beat slots with a third of
+                         the beats taken from the next two slots; every slot is
+                         released with its only read. Fails below 0.97 points or
+                         0.121 headers a clock
+test=attr_read_hold      Slot 3 beat 1 (group 2) read in every cycle for 2,000
+                         cycles while eight beats of group 2 and their headers are
+                         offered, each beat to be taken within 16 cycles and every
+                         point sent meanwhile, then reads that alternate between
+                         slot 3 and the slots just written
+test=status_idle         STATUS read in every ``hclk`` cycle at 1.25 ns while a point
+                         of two words hands over to a read of its slot, the read
+                         taken with the last word, a cycle before or a cycle after
+                         it, at six ``hclk`` phases each
 ======================== ===========================================================
+
+Every run judges each STATUS read against the work that the bench knows the core
+holds: a header, primitive or fragment word, a beat for the cycle after it is
+taken, and a read for five of its six cycles. A STATUS read that shows idle fails
+the run when the core held work through the whole lag before its address phase. The
+lag allowed is three ``hclk`` cycles, or two ``hclk`` and three ``clk`` cycles
+where that is longer (4.63 ns at 1.25 ns), because the idle term is formed in the
+``clk`` domain and the bench places work only to a ``clk`` cycle. Note that at
+1.25 ns the RTL can show idle up to about 3.9 ns after work arrives, more than the
+three ``hclk`` cycles (3.75 ns) that the interface specification gives.
+test=status_idle prints how many readings fall in that margin.
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
