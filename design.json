@@ -86,7 +86,11 @@
       "+test=fabric_reset",
       "+test=feedthrough",
       "+test=readback_reset",
-      "+test=readback_reset_pair"
+      "+test=readback_reset_pair",
+      "+test=attr_rate",
+      "+test=attr_rate +seed=2",
+      "+test=attr_read_hold",
+      "+test=status_idle"
     ]
   },
   "spec": "doc/interface.rst",
