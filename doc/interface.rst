@@ -474,8 +474,17 @@ A beat is written by a transfer on ``attr_wr_*``. The upstream must offer a
 header only after every beat of its slot that the downstream will read has
 been accepted. Setup holds a header while a beat of its slot is still in the
 west ingress or on the write bus, so no read of a slot can overtake that
-slot's own writes. ``attr_wr_ready`` may be low for a few cycles while the
-group that a beat goes to is busy.
+slot's own writes.
+
+The unit takes one beat a clock in any order of slots and beat numbers. Each
+group has a buffer of four entries and writes its oldest entry into its
+macros in every cycle in which no read takes them. A read takes a group's
+macros unless its beat has a copy in the buffer or it reads the slot that the
+group read last, so reads of one slot and beat in every cycle leave the
+writes at full rate. Reads that do take the macros share the group's one
+access a clock with the writes. A beat waits in the west ingress, and
+``attr_wr_ready`` can fall, while its group's four entries are full or
+spoken for by beats on the way. The beats behind it wait too.
 
 Reads
 ~~~~~
@@ -507,12 +516,18 @@ Write and read of one beat                  The read returns the data of the
                                             newest write accepted before the
                                             slot's header, whichever the
                                             group's port served first
-Writes and reads in one group in one cycle  The read takes the macros, the
+Writes and reads in one group in one cycle  A read with a buffered copy of
+                                            its beat is answered from the
+                                            buffer, and a read of the slot
+                                            that the group read last from the
+                                            macros' held output. Both leave
+                                            the macros to the write. Any other
+                                            read takes the macros, and the
                                             write waits in the group's buffer
-                                            (two entries) and a read of that
-                                            beat is answered from the buffer
+                                            (four entries)
 Group buffer full                           The beat waits in the west ingress
-                                            and ``attr_wr_ready`` falls
+                                            and ``attr_wr_ready`` falls (see
+                                            Writes)
 Release and a later write to the slot       The upstream may write only after
                                             the credit, so no conflict
 Table write and setup read of one entry     Old entry, new entry or a mix of
@@ -542,6 +557,9 @@ sends one fragment word a clock:
 * ``LANES`` fragments a clock on longer primitives;
 * one header every eight clocks with eight beats in every slot, the rate of
   the write port.
+
+These rates hold for any order of slots and beat numbers, unless the
+downstream's reads keep a group's macros busy (see Writes).
 
 After a long primitive fills the setup queue, the queue drains at about one
 descriptor a clock and the rate returns to one primitive a clock within 64

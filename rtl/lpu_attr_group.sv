@@ -17,27 +17,35 @@ module lpu_attr_group (
   // Read data two cycles after the read, zero in other cycles
   output logic [255:0] rd_data,
 
-  // One buffer entry freed
+  // One buffer entry freed, in the cycle of its write into the macros
   output logic         credit
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 4;
   localparam int MACROS = 4;
 
-  logic [DEPTH-1:0]        entry_valid;
-  logic [DEPTH-1:0][6:0]   entry_slot;
-  logic [DEPTH-1:0][255:0] entry_data;
-  logic                    request_valid;
-  logic [6:0]              request_slot;
-  logic [DEPTH-1:0]        forward_select;
-  logic                    macro_select;
-  logic [MACROS-1:0]       move_down;
+  logic [DEPTH-1:0]                    entry_valid;
+  logic [DEPTH-1:0][6:0]               entry_slot;
+  logic [DEPTH-1:0][255:0]             entry_data;
+  logic [DEPTH-1:0]                    write_pointer;
+  logic [DEPTH-1:0]                    drain_pointer;
+  logic [MACROS-1:0][DEPTH-1:0]        drain_select;
+  logic                                request_valid;
+  logic [6:0]                          request_slot;
+  logic [DEPTH-1:0]                    forward_select;
+  logic                                macro_select;
+  logic                                held_valid;
+  logic [6:0]                          held_slot;
 
+  logic             reuse;
+  logic             macro_read;
   logic             drain;
-  logic [DEPTH-1:0] load;
+  logic [6:0]       drain_slot;
+  logic [255:0]     drain_data;
   logic [DEPTH-1:0] match;
+  logic [DEPTH-1:0] newer;
+  logic [DEPTH-1:0][DEPTH-1:0] beyond;
   logic [DEPTH-1:0] forward_next;
-  logic             full_next;
   logic             macro_ce;
   logic [6:0]       macro_addr;
   logic [255:0]     macro_rdata;
@@ -56,10 +64,33 @@ module lpu_attr_group (
     request_slot <= rd_slot;
   end
 
-  // Give the macros to the read, else drain entry 0, the oldest
-  assign drain = entry_valid[0] & ~request_valid;
-  assign macro_ce = request_valid | entry_valid[0];
-  assign macro_addr = request_valid ? request_slot : entry_slot[0];
+  // Use the macros only for a read that neither the buffer nor the held output answers
+  // A read of the slot that the macros read last is answered from their held output, so that reads of one slot
+  // in every cycle leave the macros to the buffer.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign match[entry] = entry_valid[entry] & (entry_slot[entry] == request_slot);
+  end
+
+  assign reuse = held_valid & (request_slot == held_slot);
+  assign macro_read = request_valid & ~|match & ~reuse;
+
+  // Give the macros to a read, else write the oldest entry
+  assign drain = |entry_valid & ~macro_read;
+  assign macro_ce = macro_read | drain;
+  assign macro_addr = macro_read ? request_slot : drain_slot;
+  assign credit = drain;
+
+  always_comb begin
+    drain_slot = '0;
+    drain_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      drain_slot = drain_slot | (entry_slot[entry] & {7{drain_pointer[entry]}});
+      for (int macro = 0; macro < MACROS; macro++) begin
+        drain_data[64*macro +: 64] = drain_data[64*macro +: 64]
+                                   | (entry_data[entry][64*macro +: 64] & {64{drain_select[macro][entry]}});
+      end
+    end
+  end
 
   for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
     lpu_sram_128x64 u_sram (
@@ -68,23 +99,37 @@ module lpu_attr_group (
       .ce      (macro_ce),
       .we      (drain),
       .addr    (macro_addr),
-      .wdata   (entry_data[0][64*macro +: 64]),
+      .wdata   (drain_data[64*macro +: 64]),
       .rdata   (macro_rdata[64*macro +: 64])
     );
   end
 
-  // Keep the oldest beat in entry 0, so that the macro write data needs no
-  // multiplexer. A drain moves entry 1 down, and a beat fills the lower
-  // entry that is free after the drain.
-  assign load[0] = wr_valid & ~entry_valid[0] | drain & (entry_valid[1] | wr_valid);
-  assign load[1] = wr_valid & entry_valid[0] & ~drain;
+  // Track the slot whose data the macros hold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else if (macro_read) begin
+      held_valid <= 1'b1;
+    end else if (drain && drain_slot == held_slot) begin
+      held_valid <= 1'b0;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (macro_read) begin
+      held_slot <= request_slot;
+    end
+  end
+
+  // Fill the entries in a ring
+  // An entry keeps its data after its write into the macros until the credit has gone round the loop and a new
+  // beat fills it, at least three clocks later, so a read may take its data from it at the next edge.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
 
     lpu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[entry]),
+      .enable      (wr_valid & write_pointer[entry]),
       .reset       (1'b0),
       .test_enable (scan_en),
       .gclk        (entry_clk)
@@ -93,47 +138,51 @@ module lpu_attr_group (
     logic [6:0]   slot_q;
     logic [255:0] data_q;
 
-    if (entry == 0) begin : g_head
-      always_ff @(posedge entry_clk) begin
-        slot_q <= move_down[0] ? entry_slot[1] : wr_slot;
-        for (int macro = 0; macro < MACROS; macro++) begin
-          data_q[64*macro +: 64] <= move_down[macro] ? entry_data[1][64*macro +: 64] : wr_data[64*macro +: 64];
-        end
-      end
-    end else begin : g_tail
-      always_ff @(posedge entry_clk) begin
-        slot_q <= wr_slot;
-        data_q <= wr_data;
-      end
+    always_ff @(posedge entry_clk) begin
+      slot_q <= wr_slot;
+      data_q <= wr_data;
     end
 
     assign entry_slot[entry] = slot_q;
     assign entry_data[entry] = data_q;
-
-    assign match[entry] = entry_valid[entry] & (entry_slot[entry] == request_slot);
   end
 
-  // Update occupancy
-  assign full_next = entry_valid[0] & request_valid & (entry_valid[1] | wr_valid);
-
-  // move_down holds a copy of entry_valid[1] for each macro's quarter of the
-  // entry 0 multiplexer, so that no select drives more than 71 loads and the
-  // occupancy logic stays off their buffer trees.
+  // Step the pointers
+  // drain_select holds a copy of the drain pointer for each macro's quarter of the write data, so that no select
+  // drives more than 64 loads.
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-      move_down <= '0;
-      credit <= 1'b0;
+      write_pointer <= DEPTH'(1);
+      drain_pointer <= DEPTH'(1);
+      drain_select <= {MACROS{DEPTH'(1)}};
     end else begin
-      entry_valid[0] <= wr_valid | entry_valid[1] | entry_valid[0] & request_valid;
-      entry_valid[1] <= full_next;
-      move_down <= {MACROS{full_next}};
-      credit <= drain;
+      entry_valid <= entry_valid & ~(drain_pointer & {DEPTH{drain}}) | write_pointer & {DEPTH{wr_valid}};
+      if (wr_valid) begin
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+      end
+      if (drain) begin
+        drain_pointer <= {drain_pointer[DEPTH-2:0], drain_pointer[DEPTH-1]};
+        drain_select <= {MACROS{drain_pointer[DEPTH-2:0], drain_pointer[DEPTH-1]}};
+      end
     end
   end
 
-  // Pick the newest buffered copy, in entry 1 when both entries match
-  assign forward_next = match[1] ? 2'b10 : match;
+  // Pick the newest buffered copy
+  // The entries after a matching one, going round the ring up to the write pointer, were written later, and a
+  // match among them wins.
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      newer[entry] = 1'b0;
+      beyond[entry] = '0;
+      for (int step = 1; step < DEPTH; step++) begin
+        beyond[entry][step] = beyond[entry][step-1] | write_pointer[(entry + step) % DEPTH];
+        newer[entry] = newer[entry] | match[(entry + step) % DEPTH] & ~beyond[entry][step];
+      end
+    end
+  end
+
+  assign forward_next = match & ~newer;
 
   // Register one select per source of the read data
   always_ff @(posedge clk) begin
@@ -147,7 +196,6 @@ module lpu_attr_group (
   end
 
   // Gate the read data here, so that the data station only ORs the groups
-  // The forwarded entry is not reloaded at the edge after the read, because a read cycle never drains.
   always_comb begin
     rd_data = macro_rdata & {256{macro_select}};
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -156,8 +204,11 @@ module lpu_attr_group (
   end
 
   // Credits keep the buffer from overflowing
-  // The check waits for a known low reset, because a four-state simulation starts with the reset tree unknown.
+  // The checks wait for a known low reset, because a four-state simulation starts with the reset tree unknown.
   buffer_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    wr_valid |-> !entry_valid[1]);
+    wr_valid |-> !(entry_valid & write_pointer));
+
+  drain_in_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    |entry_valid |-> |(entry_valid & drain_pointer));
 
 endmodule
