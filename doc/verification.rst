@@ -70,7 +70,8 @@ test=attr_read_hold      Slot 3 beat 1 (group 2) read in every cycle for 2,000
                          cycles while eight beats of group 2 and their headers are
                          offered, each beat to be taken within 16 cycles and every
                          point sent meanwhile, then reads that alternate between
-                         slot 3 and the slots just written
+                         slot 3 and the slots just written. Fails in the
+                         alternating part (see below)
 test=status_idle         STATUS read in every ``hclk`` cycle at 1.25 ns while a point
                          of two words hands over to a read of its slot, the read
                          taken with the last word, a cycle before or a cycle after
@@ -87,6 +88,17 @@ where that is longer (4.63 ns at 1.25 ns), because the idle term is formed in th
 1.25 ns the RTL can show idle up to about 3.9 ns after work arrives, more than the
 three ``hclk`` cycles (3.75 ns) that the interface specification gives.
 test=status_idle prints how many readings fall in that margin.
+
+test=attr_read_hold keeps its bound of 16 cycles on every beat while the reads
+alternate. With the four-entry group buffer the reads of one slot in every cycle
+pass (worst wait 1 cycle, all eight points sent within 64 cycles), but the
+alternating reads of slot 3 and the new slots all fall in group 2 and take its
+macros in every cycle for about 32 cycles. Group 2's buffer fills, and a beat of
+group 1 behind it in the west ingress waits 27 cycles with seed 1::
+
+  ERROR cycle 2234 (1585785): beat 7 of slot 46 offered in cycle 2219 still waits after 16 cycles
+
+Seeds 2 and 3 fail the same way. Every read returns the right data.
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
