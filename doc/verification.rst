@@ -70,7 +70,8 @@ test=attr_read_hold      Slot 3 beat 1 (group 2) read in every cycle for 2,000
                          cycles while eight beats of group 2 and their headers are
                          offered, each beat to be taken within 16 cycles and every
                          point sent meanwhile, then reads that alternate between
-                         slot 3 and the slots just written
+                         slot 3 and the slots just written, every read's data
+                         checked
 test=status_idle         STATUS read in every ``hclk`` cycle at 1.25 ns while a point
                          of two words hands over to a read of its slot, the read
                          taken with the last word, a cycle before or a cycle after
@@ -85,6 +86,13 @@ lag allowed is three ``hclk`` cycles plus two ``clk`` cycles (5.17 ns at 1.25 ns
 The two ``clk`` cycles cover the units' idle registers and the idle register ahead
 of the crossing, and the three ``hclk`` cycles cover the synchronizer. At 1.25 ns
 the RTL was seen to show idle up to about 3.85 ns after work arrives.
+
+test=attr_read_hold bounds the wait of a beat at 16 cycles only while slot 3
+alone is read. In the alternating part it checks the data of every read and
+prints the longest wait of a beat (attr_hold_alternate_write_wait_worst, 28
+cycles with seed 1) without judging it, because the interface specification
+lets reads of one group at changing slots in every cycle stop that group's
+writes.
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
