@@ -65,7 +65,9 @@ test=attr_rate (two)     Points of one fragment and one beat with the slots take
                          with a random beat, then eight-beat slots with a third of
                          the beats taken from the next two slots; every slot is
                          released with its only read. Fails below 0.97 points or
-                         0.121 headers a clock
+                         0.121 headers a clock. Then every write and read in group
+                         0, first on beat 0 of its 16 slots (0, 8, ..., 120), then
+                         on the group 0 beat of every slot
 test=attr_read_hold      Slot 3 beat 1 (group 2) read in every cycle for 2,000
                          cycles while eight beats of group 2 and their headers are
                          offered, each beat to be taken within 16 cycles and every
@@ -93,6 +95,15 @@ prints the longest wait of a beat (attr_hold_alternate_write_wait_worst, 28
 cycles with seed 1) without judging it, because the interface specification
 lets reads of one group at changing slots in every cycle stop that group's
 writes.
+
+The last two parts of test=attr_rate put every write and every releasing read
+in group 0, where the two share the group's one access a clock. With the group
+0 beat of every slot the run fails only below 0.45 points a clock, a floor that
+catches a stall, because the specification's 0.97 needs the slots spread over
+the groups. With only the 16 slots whose beat 0 lies in group 0, the round trip
+of a slot from its beat to its credit (about 60 cycles) holds the rate near
+0.27 points a clock, as it does for 16 slots spread over the groups, so that
+part only prints its rate.
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
