@@ -90,6 +90,7 @@
       "+test=attr_rate",
       "+test=attr_rate +seed=2",
       "+test=attr_read_hold",
+      "+test=attr_read_buffered",
       "+test=status_idle"
     ]
   },

@@ -74,6 +74,12 @@ test=attr_read_hold      Slot 3 beat 1 (group 2) read in every cycle for 2,000
                          point sent meanwhile, then reads that alternate between
                          slot 3 and the slots just written, every read's data
                          checked
+test=attr_read_buffered  Slots 10 and 27 read in turn in every cycle (group 5) while
+                         beats of slots 40 (X) and 61 (A) wait in the group's buffer
+                         and three more wait behind them, then slot 61's beat read
+                         in every cycle for 1,600 cycles once its fragment is out,
+                         while 24 points of group 5 are offered, each beat to be
+                         taken within 16 cycles
 test=status_idle         STATUS read in every ``hclk`` cycle at 1.25 ns while a point
                          of two words hands over to a read of its slot, the read
                          taken with the last word, a cycle before or a cycle after
@@ -104,6 +110,16 @@ the groups. With only the 16 slots whose beat 0 lies in group 0, the round trip
 of a slot from its beat to its credit (about 60 cycles) holds the rate near
 0.27 points a clock, as it does for 16 slots spread over the groups, so that
 part only prints its rate.
+
+test=attr_read_buffered reads a beat over and over that waited in its group's
+buffer. A's header passes once A has left the middle station, so A's fragment
+comes out while X and A still wait behind the reads of slots 10 and 27. The run
+fails when a point behind A is sent before the reads of A begin, when a beat
+offered after that waits 16 cycles, when a point is still missing after the
+1,600 cycles, or when a read of A returns other data. A look inside group 5
+with seed 1 showed the first two reads of A answered from the buffer while X
+and A were written, the next from the macros, and the rest from their held
+output.
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
