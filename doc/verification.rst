@@ -24,7 +24,7 @@ The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator. Each run has a watchdog and ends with ``BENCH PASS``
 only if every check passed. The first ten runs take about 7.4 s of
 simulation, and test=readback_reset about 1.2 s more. test=readback_reset_pair
-took 3.3 s on a busy machine, where test=readback_reset took 1.7 s. The four
+took 3.3 s on a busy machine, where test=readback_reset took 1.7 s. The five
 runs of the attribute write path and STATUS idle take under 0.5 s each.
 
 ======================== ===========================================================
@@ -97,19 +97,17 @@ the RTL was seen to show idle up to about 3.85 ns after work arrives.
 
 test=attr_read_hold bounds the wait of a beat at 16 cycles only while slot 3
 alone is read. In the alternating part it checks the data of every read and
-prints the longest wait of a beat (attr_hold_alternate_write_wait_worst, 28
-cycles with seed 1) without judging it, because the interface specification
-lets reads of one group at changing slots in every cycle stop that group's
-writes.
+prints the longest wait of a beat (attr_hold_alternate_write_wait_worst)
+without judging it, because the interface specification lets reads of one
+group at changing slots in every cycle stop that group's writes.
 
 The last two parts of test=attr_rate put every write and every releasing read
 in group 0, where the two share the group's one access a clock. With the group
 0 beat of every slot the run fails only below 0.45 points a clock, a floor that
 catches a stall, because the specification's 0.97 needs the slots spread over
 the groups. With only the 16 slots whose beat 0 lies in group 0, the round trip
-of a slot from its beat to its credit (about 60 cycles) holds the rate near
-0.27 points a clock, as it does for 16 slots spread over the groups, so that
-part only prints its rate.
+of a slot from its beat to its credit (about 60 cycles) bounds the rate, as it
+does for 16 slots spread over the groups, so that part only prints its rate.
 
 test=attr_read_buffered reads a beat over and over that waited in its group's
 buffer. A's header passes once A has left the middle station, so A's fragment
@@ -120,6 +118,21 @@ offered after that waits 16 cycles, when a point is still missing after the
 with seed 1 showed the first two reads of A answered from the buffer while X
 and A were written, the next from the macros, and the rest from their held
 output.
+
+The attribute runs print these figures on the RTL with the two-entry group
+buffer:
+
+============================================= ================ ==============
+Figure                                        Measured         Judged
+============================================= ================ ==============
+attr_rate_one_group_16_slots_prims_per_clock  0.2679 (seeds 1  Printed
+                                              and 2)
+attr_rate_one_group_prims_per_clock           0.5172 (seeds 1  At least 0.45
+                                              and 2)
+attr_hold_write_wait_worst                    1 cycle          At most 16
+attr_hold_alternate_write_wait_worst          28 cycles        Printed
+attr_buffered_write_wait_worst                5 cycles         At most 16
+============================================= ================ ==============
 
 test=readback_reset checks that a readback pending across a short core reset
 ends with ERROR, and that STATUS bit 1 reads high in at least two polls after
@@ -385,4 +398,7 @@ Known limits
   exceeds 31. The check is not run in CI and stays a miss.
 * The bench checks that a macro holds its read data between accesses, but
   the production macros' behaviour under a stopped clock and during a write
-  is not confirmed.
+  is not confirmed. With a 128x64 model that also sets its read output on a
+  write, test=attr_read_hold was seen to fail once, on seed 1, with wrong data
+  in the held reads of slot 3 from its first part on (``ERROR cycle 215
+  (152295): attr_rdata 0b8f1e5b..., expected 20b0bf5d...``).
