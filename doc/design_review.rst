@@ -307,6 +307,85 @@ cases worked through it and the benches run on it.
      - The plan's memories and clock sections now describe the gates.
      - Design plan, Memories and Clocks, resets and scan
 
+Review of the attribute write path for release 1.4
+--------------------------------------------------
+
+The write path was reviewed twice from the requirements, the plan's Memories
+section and the interface specification (Attribute buffer, Ordering and
+conflicts, Throughput), each time with a cycle model of the stated rules:
+first a version with four-entry groups and the credits counted at the west
+ingress, then the version built, with the credits counted at the write bus
+middle station and two-entry groups. The second review checked and found to
+hold the beat mapping, the two-clock credit loops at the station and at the
+ingress (no count above two, one beat a clock to one group while no read
+takes its macros), the copy from the buffer and the held read, the read
+latency of 6, the order of a write and a read of one beat, the resets of the
+west and middle parts, idle, and the rates of 0.97 points and 0.121 headers a
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Four entries a group, 4,200 more registers and their multiplexers,
+       crowded the channel at the macro pairs: global routing failed with
+       27% of the die over the detailed router's capacity (runs F16a,
+       F16b).
+     - high
+     - The credits are counted at the middle station, which a group's write
+       reaches in one clock, so two entries a group again give one beat a
+       clock to one group. Synthesis gives 100,651 cells.
+     - Runs F16a, F16b and F16
+   * - Where the upstream writes one beat a slot, always in one group, and
+       the downstream releases each slot by reading that beat, the writes
+       and the release reads share the group's one access a clock, which
+       halves the rate.
+     - medium
+     - None in the design, because the macros have one port and any mapping
+       puts one beat of 16 slots in one group. The interface specification
+       (Writes, Throughput) and the plan (Memories) state it.
+     - ``test=attr_rate``, its one-group part (0.517 points a clock)
+   * - A read whose beat had a newer copy in the buffer took the macros, so
+       a sprite reading such a beat every clock kept its group from writing
+       for as long as it read.
+     - medium
+     - A read with a buffered copy takes it from the entry and leaves the
+       macros to the buffer.
+     - ``test=attr_read_buffered``
+   * - The plan read as if an entry written into the macros could still
+       answer a read later, when the station may already have refilled it,
+       so a read would return another slot's beat.
+     - high
+     - The plan and the interface specification now say that a read takes a
+       copy only from an entry not yet written, whose data stays until the
+       end of the next clock even if it is written in the read's cycle. The
+       logic matches only entries not yet written.
+     - The group's overflow assertion (no beat fills a valid entry);
+       ``test=attr_read_buffered``, ``test=attr_read_hold``
+   * - The return of the station's entry credits to the ingress had no
+       stated timing, and a registered return would need a third entry to
+       keep one beat a clock.
+     - low
+     - The plan states that the station returns an entry's credit in the
+       cycle its beat leaves and the ingress adds it at the next edge.
+     - ``test=attr_rate`` (one group at one beat a clock)
+   * - The interface specification did not say that a write of the held
+       slot into the macros ends the hold, nor which of two buffered copies
+       answers a read.
+     - low
+     - Both are stated (Writes, Ordering and conflicts).
+     - ``test=attr_read_hold``
+   * - The held read relies on the macros keeping their output through a
+       write, which the plan's caveat named only for the setup queue.
+     - low
+     - The caveat in the plan (Memories) names the held read.
+     - ``test=attr_read_hold`` fails with a macro model that updates its
+       output on a write (seen once)
+
 Review of the core reset flag for release 1.3.1
 -----------------------------------------------
 

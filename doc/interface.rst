@@ -609,7 +609,7 @@ sends one fragment word a clock:
 
 These rates hold for any order of slots and beat numbers, as long as the
 downstream's reads leave each group's macros free in most cycles (see
-Writes). Where the upstream writes one beat a slot to slots of one group and
+Writes). Where the upstream writes one beat a slot, always in one group, and
 the downstream releases each slot by reading that beat, the writes and reads
 share that group's one access a clock and the rate halves.
 

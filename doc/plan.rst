@@ -154,7 +154,7 @@ while no read takes its macros, in whatever order the upstream takes its
 slots and beat numbers. A beat waits in the station while its group has no
 credit, and the beats behind it wait too. Reads that take a group's macros
 share its one access a clock with the writes: where the upstream writes one
-beat a slot to slots of one group and the downstream releases each slot by
+beat a slot, always in one group, and the downstream releases each slot by
 reading that beat, the two halve the rate, and reads of one group at
 changing slots in every cycle stop its writes for as long as they last.
 
