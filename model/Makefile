@@ -9,12 +9,25 @@ CC ?= gcc
 CFLAGS ?= -std=c11 -O2 -mcx16
 LDLIBS ?= -lpthread
 
-MODELS := slot_protocol group_buffer
+MODELS := slot_protocol group_buffer group_three_slots
+
+slot_protocol.from := slot_protocol.m
+group_buffer.from := group_buffer.m
+
+# Run the group buffer again with three slots of one beat in one group and the
+# RTL's four entries. Alternate reads of two slots then keep the macros busy
+# while the third slot is written and read. With two slots a repeated read is
+# answered from the held output, so no read ever finds a buffered copy.
+group_three_slots.from := group_buffer.m
+group_three_slots.size := s/SLOTS: 2;/SLOTS: 3;/; s/BEATS: 2;/BEATS: 1;/; \
+                          s/GROUPS: 2;/GROUPS: 1;/; s/BUFFER_DEPTH: 2;/BUFFER_DEPTH: 4;/
 
 # Each mutant breaks one rule of the design, and its model must report an error
 MUTANTS := slot_no_hold slot_no_null_record slot_early_header \
            group_pending_accept_only group_no_forward group_oldest_forward \
-           group_three_credits group_write_first group_newest_drains
+           group_extra_credit group_write_first group_newest_drains \
+           group_stale_hold group_reuse_over_buffer group_reuse_any_slot \
+           group_forward_frees_macros
 
 slot_no_hold.source := slot_protocol
 slot_no_hold.edit := s/ & !path_holds(headers\[0\].slot)//
@@ -28,20 +41,32 @@ slot_early_header.edit := s/owned\[s\] \& all_filled(s) \&/owned[s] \&/
 group_pending_accept_only.source := group_buffer
 group_pending_accept_only.edit := s/d.wr_pending\[s\] := true;/d.wr_pending[s] := d.wr_pending[s];/
 
-group_no_forward.source := group_buffer
+group_no_forward.source := group_three_slots
 group_no_forward.edit := s/d.group\[g\].forward_hit := match_count > 0;/d.group[g].forward_hit := false;/
 
-group_oldest_forward.source := group_buffer
+group_oldest_forward.source := group_three_slots
 group_oldest_forward.edit := s/newest_match := i;/if match_count = 1 then newest_match := i; end;/
 
-group_three_credits.source := group_buffer
-group_three_credits.edit := s/CREDITS: 2;/CREDITS: 3;/
+group_extra_credit.source := group_three_slots
+group_extra_credit.edit := s/CREDITS: BUFFER_DEPTH;/CREDITS: BUFFER_DEPTH + 1;/
 
 group_write_first.source := group_buffer
-group_write_first.edit := s/drain\[g\] := dut.group\[g\].count > 0 \& !read_hit\[g\];/drain[g] := dut.group[g].count > 0;/
+group_write_first.edit := s/drain\[g\] := dut.group\[g\].count > 0 \& !macro_read\[g\];/drain[g] := dut.group[g].count > 0;/
 
-group_newest_drains.source := group_buffer
+group_newest_drains.source := group_three_slots
 group_newest_drains.edit := s/memory\[dut.group\[g\].entry\[0\].slot\] := dut.group\[g\].entry\[0\].fresh;/memory[dut.group[g].entry[dut.group[g].count - 1].slot] := dut.group[g].entry[dut.group[g].count - 1].fresh;/
+
+group_stale_hold.source := group_buffer
+group_stale_hold.edit := s/elsif drain\[g\] \& dut.group\[g\].held_valid \& .* then/elsif false then/
+
+group_reuse_over_buffer.source := group_three_slots
+group_reuse_over_buffer.edit := s/ \& match_count = 0;/;/
+
+group_reuse_any_slot.source := group_buffer
+group_reuse_any_slot.edit := s/ \& dut.group\[g\].held_slot = dut.rreq_mid.slot//
+
+group_forward_frees_macros.source := group_three_slots
+group_forward_frees_macros.edit := s/macro_read\[g\] := read_hit\[g\] \& !reuse\[g\];/macro_read[g] := read_hit[g] \& !reuse[g] \& match_count = 0;/
 
 .PHONY: model mutants clean $(addprefix check-,$(MODELS)) $(addprefix mutant-,$(MUTANTS))
 .SECONDARY:
@@ -53,8 +78,17 @@ mutants: $(addprefix mutant-,$(MUTANTS))
 $(BUILD):
 	mkdir -p $@
 
+.SECONDEXPANSION:
+
+# Copy a model at its size, and check that the size edit applied
+$(BUILD)/%.m: $$($$*.from) | $(BUILD)
+	sed -e '$($*.size)' $< > $@
+	@if [ -n '$($*.size)' ] && cmp -s $< $@; then \
+	  echo "model $*: size edit did not apply"; rm -f $@; exit 1; \
+	fi
+
 # Generate the verifier and compile it
-$(BUILD)/%.c: %.m | $(BUILD)
+$(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
@@ -73,15 +107,16 @@ $(addprefix check-,$(MODELS)): check-%: $(BUILD)/%.bin
 	echo "model $*: pass in $$((end - start)) s"
 
 # Apply the mutant's edit, which must change the model, and expect an error
-$(addprefix mutant-,$(MUTANTS)): mutant-%: | $(BUILD)
+$(addprefix mutant-,$(MUTANTS)): mutant-%: $(BUILD)/$$($$*.source).m
 	@echo "mutant $*: checking"
-	@sed -e '$($*.edit)' $($*.source).m > $(BUILD)/$*.m
-	@if cmp -s $($*.source).m $(BUILD)/$*.m; then \
+	@sed -e '$($*.edit)' $< > $(BUILD)/$*.m
+	@if cmp -s $< $(BUILD)/$*.m; then \
 	  echo "mutant $*: FAIL (edit did not apply)"; exit 1; \
 	fi
 	@$(RUMUR) --threads $(THREADS) --quiet --output $(BUILD)/$*.c $(BUILD)/$*.m
 	@$(CC) $(CFLAGS) -o $(BUILD)/$*.bin $(BUILD)/$*.c $(LDLIBS)
 	@timeout $(TIME_LIMIT) $(BUILD)/$*.bin > $(BUILD)/$*.log 2>&1; status=$$?; \
+	grep -E "states, .* rules fired" $(BUILD)/$*.log || true; \
 	if [ $$status -eq 1 ] && grep -q "error(s) found" $(BUILD)/$*.log; then \
 	  echo "mutant $*: caught, $$(grep -m1 -E 'failed|deadlock|liveness' $(BUILD)/$*.log | sed 's/^[[:space:]]*//')"; \
 	else \

@@ -4,9 +4,9 @@ const
   SLOTS: 2;
   BEATS: 2;
   GROUPS: 2;
-  CREDITS: 2;
   INGRESS_DEPTH: 2;
   BUFFER_DEPTH: 2;
+  CREDITS: BUFFER_DEPTH;
 
 type
   slot_t: 0..SLOTS-1;
@@ -54,9 +54,11 @@ type
     entry: array [buffer_index_t] of buffer_entry_t;
     memory: array [slot_t] of boolean;
     rdata: boolean;
+    rdata_slot: slot_t;
+    held_valid: boolean;
+    held_slot: slot_t;
     forward_hit: boolean;
     forward_entry: buffer_index_t;
-    credit: boolean;
   end;
 
   request_east_t: record
@@ -122,7 +124,7 @@ var
   dut: dut_t;
   env: env_t;
 
--- Slot s, beat b lives in group (s + b) mod 2 at address s
+-- Slot s, beat b lives in group (s + b) mod GROUPS at address s
 function group_of(s: slot_t; b: beat_t): group_t;
 begin
   return (s + b) % GROUPS;
@@ -185,9 +187,11 @@ begin
     d.group[g].count := 0;
     undefine d.group[g].entry;
     undefine d.group[g].rdata;
+    undefine d.group[g].rdata_slot;
+    d.group[g].held_valid := false;
+    undefine d.group[g].held_slot;
     d.group[g].forward_hit := false;
     undefine d.group[g].forward_entry;
-    d.group[g].credit := false;
     d.wcred_mid[g] := false;
     d.rsel[g].valid := false;
     undefine d.rsel[g].slot;
@@ -247,6 +251,11 @@ begin
     end;
   end;
   d.group[group_of(s, b)].memory[s] := false;
+  if !isundefined(d.group[group_of(s, b)].rdata_slot) then
+    if d.group[group_of(s, b)].rdata_slot = s then
+      d.group[group_of(s, b)].rdata := false;
+    end;
+  end;
 end;
 
 -- One clock edge with the given port inputs
@@ -264,6 +273,8 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
     leave: boolean;
     head: beat_entry_t;
     read_hit: array [group_t] of boolean;
+    reuse: array [group_t] of boolean;
+    macro_read: array [group_t] of boolean;
     drain: array [group_t] of boolean;
     match_count: 0..BUFFER_DEPTH;
     newest_match: buffer_index_t;
@@ -371,29 +382,18 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
           fresh := dut.group[g].entry[dut.group[g].forward_entry].fresh;
         else
           assert !isundefined(dut.group[g].rdata) "station takes a stale macro output";
+          assert dut.group[g].rdata_slot = dut.rsel[g].slot "macro output holds another beat";
           fresh := dut.group[g].rdata;
         end;
         assert fresh "read returns stale data";
       end;
     end;
 
-    -- Give the macros to the read, else drain the oldest buffered beat
+    -- Give the macros to a read that the held output cannot answer, else drain
     for g: group_t do
       read_hit[g] := dut.rreq_mid.valid & dut.rreq_mid.group = g;
-      drain[g] := dut.group[g].count > 0 & !read_hit[g];
-      assert !(read_hit[g] & drain[g]) "macro gets a read and a write in one cycle";
-      d.group[g].credit := drain[g];
-      d.wcred_mid[g] := dut.group[g].credit;
-      d.rsel[g].valid := read_hit[g];
+      match_count := 0;
       if read_hit[g] then
-        d.rsel[g].slot := dut.rreq_mid.slot;
-      else
-        undefine d.rsel[g].slot;
-      end;
-
-      if read_hit[g] then
-        d.group[g].rdata := dut.group[g].memory[dut.rreq_mid.slot];
-        match_count := 0;
         for i: buffer_index_t do
           if i < dut.group[g].count then
             if dut.group[g].entry[i].slot = dut.rreq_mid.slot then
@@ -402,19 +402,48 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
             end;
           end;
         end;
-        d.group[g].forward_hit := match_count > 0;
-        if match_count > 0 then
-          d.group[g].forward_entry := newest_match;
-        else
-          undefine d.group[g].forward_entry;
-        end;
+      end;
+      reuse[g] := read_hit[g] & dut.group[g].held_valid
+                  & dut.group[g].held_slot = dut.rreq_mid.slot & match_count = 0;
+      macro_read[g] := read_hit[g] & !reuse[g];
+      drain[g] := dut.group[g].count > 0 & !macro_read[g];
+      assert !(macro_read[g] & drain[g]) "macro gets a read and a write in one cycle";
+
+      -- Return the credit in the cycle of the drain
+      d.wcred_mid[g] := drain[g];
+
+      -- Select the data station
+      d.rsel[g].valid := read_hit[g];
+      if read_hit[g] then
+        d.rsel[g].slot := dut.rreq_mid.slot;
       else
-        -- The macro output holds, but no station takes it before the next read
-        undefine d.group[g].rdata;
-        d.group[g].forward_hit := false;
+        undefine d.rsel[g].slot;
+      end;
+
+      -- Forward the newest matching entry
+      d.group[g].forward_hit := match_count > 0;
+      if match_count > 0 then
+        d.group[g].forward_entry := newest_match;
+      else
         undefine d.group[g].forward_entry;
       end;
 
+      -- Read the macros and hold their output
+      -- The output is dropped from the state when the hold ends, because no
+      -- station takes it again before the next macro read sets it.
+      if macro_read[g] then
+        d.group[g].rdata := dut.group[g].memory[dut.rreq_mid.slot];
+        d.group[g].rdata_slot := dut.rreq_mid.slot;
+        d.group[g].held_valid := true;
+        d.group[g].held_slot := dut.rreq_mid.slot;
+      elsif drain[g] & dut.group[g].held_valid & dut.group[g].entry[0].slot = dut.group[g].held_slot then
+        d.group[g].held_valid := false;
+        undefine d.group[g].held_slot;
+        undefine d.group[g].rdata;
+        undefine d.group[g].rdata_slot;
+      end;
+
+      -- Write the oldest entry into the macros and move the rest down
       if drain[g] then
         d.group[g].memory[dut.group[g].entry[0].slot] := dut.group[g].entry[0].fresh;
         for i: buffer_index_t do
@@ -426,6 +455,7 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
         d.group[g].count := dut.group[g].count - 1;
       end;
 
+      -- Put the beat from the write bus in the lowest free entry
       if dut.wbus_mid.valid then
         if dut.wbus_mid.group = g then
           assert d.group[g].count < BUFFER_DEPTH "write buffer overflow";
@@ -525,7 +555,7 @@ invariant "credits are conserved"
   forall g: group_t do
     dut.credit[g] + dut.group[g].count
     + (dut.wbus_mid.valid & dut.wbus_mid.group = g ? 1 : 0)
-    + (dut.group[g].credit ? 1 : 0) + (dut.wcred_mid[g] ? 1 : 0) = CREDITS
+    + (dut.wcred_mid[g] ? 1 : 0) = CREDITS
   end;
 
 -- No beat of a slot that the downstream reads is still on its way
