@@ -9,25 +9,33 @@ CC ?= gcc
 CFLAGS ?= -std=c11 -O2 -mcx16
 LDLIBS ?= -lpthread
 
-MODELS := slot_protocol group_buffer group_three_slots
+MODELS := slot_protocol group_buffer group_three_slots group_four_slots
 
 slot_protocol.from := slot_protocol.m
 group_buffer.from := group_buffer.m
 
-# Run the group buffer again with three slots of one beat in one group and the
-# RTL's four entries. Alternate reads of two slots then keep the macros busy
-# while the third slot is written and read. With two slots a repeated read is
-# answered from the held output, so no read ever finds a buffered copy.
+# Run the group buffer again with three slots of one beat in one group.
+# Alternate reads of two slots then keep the macros busy while the third slot
+# is written and read. With two slots a repeated read is answered from the
+# held output, so no read ever finds a buffered copy.
 group_three_slots.from := group_buffer.m
-group_three_slots.size := s/SLOTS: 2;/SLOTS: 3;/; s/BEATS: 2;/BEATS: 1;/; \
-                          s/GROUPS: 2;/GROUPS: 1;/; s/BUFFER_DEPTH: 2;/BUFFER_DEPTH: 4;/
+group_three_slots.size := s/SLOTS: 2;/SLOTS: 3;/; s/BEATS: 2;/BEATS: 1;/; s/GROUPS: 2;/GROUPS: 1;/
+
+# A fourth slot can be written while two slots hold the macros and the third
+# is read from the buffer, which fills the ring behind the forwarded entry.
+# The run drops the liveness property and uses more threads to stay within
+# the limit, because the liveness pass alone takes more than half an hour.
+group_four_slots.from := group_buffer.m
+group_four_slots.size := s/SLOTS: 2;/SLOTS: 4;/; s/BEATS: 2;/BEATS: 1;/; s/GROUPS: 2;/GROUPS: 1;/; \
+                         /^liveness/,$$d
+group_four_slots.threads := 8
 
 # Each mutant breaks one rule of the design, and its model must report an error
 MUTANTS := slot_no_hold slot_no_null_record slot_early_header \
-           group_pending_accept_only group_no_forward group_oldest_forward \
-           group_extra_credit group_write_first group_newest_drains \
-           group_stale_hold group_reuse_over_buffer group_reuse_any_slot \
-           group_forward_frees_macros
+           group_pending_no_ingress group_pending_no_station group_write_first \
+           group_stale_hold group_reuse_any_slot group_no_forward \
+           group_oldest_forward group_forward_takes_macros group_extra_credit \
+           station_extra_credit group_early_refill
 
 slot_no_hold.source := slot_protocol
 slot_no_hold.edit := s/ & !path_holds(headers\[0\].slot)//
@@ -38,35 +46,39 @@ slot_no_null_record.edit := s/push_prim(h.slot, h.slot, false, true, false);/str
 slot_early_header.source := slot_protocol
 slot_early_header.edit := s/owned\[s\] \& all_filled(s) \&/owned[s] \&/
 
-group_pending_accept_only.source := group_buffer
-group_pending_accept_only.edit := s/d.wr_pending\[s\] := true;/d.wr_pending[s] := d.wr_pending[s];/
+group_pending_no_ingress.source := group_three_slots
+group_pending_no_ingress.edit := s/d.wr_pending\[dut.ingress\[i\].slot\] := true;//
 
-group_no_forward.source := group_three_slots
-group_no_forward.edit := s/d.group\[g\].forward_hit := match_count > 0;/d.group[g].forward_hit := false;/
-
-group_oldest_forward.source := group_three_slots
-group_oldest_forward.edit := s/newest_match := i;/if match_count = 1 then newest_match := i; end;/
-
-group_extra_credit.source := group_three_slots
-group_extra_credit.edit := s/CREDITS: BUFFER_DEPTH;/CREDITS: BUFFER_DEPTH + 1;/
+group_pending_no_station.source := group_three_slots
+group_pending_no_station.edit := s/d.wr_pending\[dut.station\[i\].slot\] := true;//
 
 group_write_first.source := group_buffer
-group_write_first.edit := s/drain\[g\] := dut.group\[g\].count > 0 \& !macro_read\[g\];/drain[g] := dut.group[g].count > 0;/
+group_write_first.edit := s/return entry_count(g) > 0 \& !macro_read(g);/return entry_count(g) > 0;/
 
-group_newest_drains.source := group_three_slots
-group_newest_drains.edit := s/memory\[dut.group\[g\].entry\[0\].slot\] := dut.group\[g\].entry\[0\].fresh;/memory[dut.group[g].entry[dut.group[g].count - 1].slot] := dut.group[g].entry[dut.group[g].count - 1].fresh;/
-
-group_stale_hold.source := group_buffer
-group_stale_hold.edit := s/elsif drain\[g\] \& dut.group\[g\].held_valid \& .* then/elsif false then/
-
-group_reuse_over_buffer.source := group_three_slots
-group_reuse_over_buffer.edit := s/ \& match_count = 0;/;/
+group_stale_hold.source := group_three_slots
+group_stale_hold.edit := s/elsif drains\[g\] \& dut.group\[g\].held_valid \& .* then/elsif false then/
 
 group_reuse_any_slot.source := group_buffer
 group_reuse_any_slot.edit := s/ \& dut.group\[g\].held_slot = dut.rreq_mid.slot//
 
-group_forward_frees_macros.source := group_three_slots
-group_forward_frees_macros.edit := s/macro_read\[g\] := read_hit\[g\] \& !reuse\[g\];/macro_read[g] := read_hit[g] \& !reuse[g] \& match_count = 0;/
+group_no_forward.source := group_three_slots
+group_no_forward.edit := s/return read_hit(g) \& !any_match(g) \& !reuse(g);/return read_hit(g) \& !reuse(g);/; \
+                         s/forward := any_match(g);/forward := false;/
+
+group_oldest_forward.source := group_three_slots
+group_oldest_forward.edit := s/newest := k;/return k;/
+
+group_forward_takes_macros.source := group_three_slots
+group_forward_takes_macros.edit := s/return read_hit(g) \& !any_match(g) \& !reuse(g);/return read_hit(g) \& !reuse(g);/
+
+group_extra_credit.source := group_three_slots
+group_extra_credit.edit := s/CREDITS: BUFFER_DEPTH;/CREDITS: BUFFER_DEPTH + 1;/
+
+station_extra_credit.source := group_buffer
+station_extra_credit.edit := s/STATION_CREDITS: STATION_DEPTH;/STATION_CREDITS: STATION_DEPTH + 1;/
+
+group_early_refill.source := group_four_slots
+group_early_refill.edit := s/has_credit\[g\] := dut.wcred_mid\[g\] > 0;/has_credit[g] := dut.wcred_mid[g] > 0 | drains[g];/
 
 .PHONY: model mutants clean $(addprefix check-,$(MODELS)) $(addprefix mutant-,$(MUTANTS))
 .SECONDARY:
@@ -89,7 +101,7 @@ $(BUILD)/%.m: $$($$*.from) | $(BUILD)
 
 # Generate the verifier and compile it
 $(BUILD)/%.c: $(BUILD)/%.m
-	$(RUMUR) --threads $(THREADS) --output $@ $<
+	$(RUMUR) --threads $(or $($*.threads),$(THREADS)) --output $@ $<
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< $(LDLIBS)
@@ -113,7 +125,7 @@ $(addprefix mutant-,$(MUTANTS)): mutant-%: $(BUILD)/$$($$*.source).m
 	@if cmp -s $< $(BUILD)/$*.m; then \
 	  echo "mutant $*: FAIL (edit did not apply)"; exit 1; \
 	fi
-	@$(RUMUR) --threads $(THREADS) --quiet --output $(BUILD)/$*.c $(BUILD)/$*.m
+	@$(RUMUR) --threads $(or $($($*.source).threads),$(THREADS)) --quiet --output $(BUILD)/$*.c $(BUILD)/$*.m
 	@$(CC) $(CFLAGS) -o $(BUILD)/$*.bin $(BUILD)/$*.c $(LDLIBS)
 	@timeout $(TIME_LIMIT) $(BUILD)/$*.bin > $(BUILD)/$*.log 2>&1; status=$$?; \
 	grep -E "states, .* rules fired" $(BUILD)/$*.log || true; \

@@ -5,6 +5,8 @@ const
   BEATS: 2;
   GROUPS: 2;
   INGRESS_DEPTH: 2;
+  STATION_DEPTH: 2;
+  STATION_CREDITS: STATION_DEPTH;
   BUFFER_DEPTH: 2;
   CREDITS: BUFFER_DEPTH;
 
@@ -13,8 +15,11 @@ type
   beat_t: 0..BEATS-1;
   group_t: 0..GROUPS-1;
   credit_t: 0..CREDITS;
+  station_credit_t: 0..STATION_CREDITS;
   ingress_count_t: 0..INGRESS_DEPTH;
   ingress_index_t: 0..INGRESS_DEPTH-1;
+  station_count_t: 0..STATION_DEPTH;
+  station_index_t: 0..STATION_DEPTH-1;
   buffer_count_t: 0..BUFFER_DEPTH;
   buffer_index_t: 0..BUFFER_DEPTH-1;
   release_count_t: 0..SLOTS;
@@ -35,23 +40,17 @@ type
     fresh: boolean;
   end;
 
-  bus_t: record
-    valid: boolean;
-    slot: slot_t;
-    beat: beat_t;
-    group: group_t;
-    fresh: boolean;
-  end;
-
   buffer_entry_t: record
+    valid: boolean;
     slot: slot_t;
     beat: beat_t;
     fresh: boolean;
   end;
 
   group_state_t: record
-    count: buffer_count_t;
     entry: array [buffer_index_t] of buffer_entry_t;
+    write_pointer: buffer_index_t;
+    drain_pointer: buffer_index_t;
     memory: array [slot_t] of boolean;
     rdata: boolean;
     rdata_slot: slot_t;
@@ -89,18 +88,16 @@ type
     -- West ingress, entry 0 is the oldest
     ingress: array [ingress_index_t] of beat_entry_t;
     ingress_count: ingress_count_t;
-    ready: boolean;
-    credit: array [group_t] of credit_t;
+    station_credit: station_credit_t;
     wr_pending: array [slot_t] of boolean;
 
-    -- Write bus middle station
-    wbus_mid: bus_t;
+    -- Write bus middle station, entry 0 drives the bus
+    station: array [station_index_t] of beat_entry_t;
+    station_count: station_count_t;
+    wcred_mid: array [group_t] of credit_t;
 
     -- Groups
     group: array [group_t] of group_state_t;
-
-    -- Credit return middle station
-    wcred_mid: array [group_t] of boolean;
 
     -- Read request east ingress and middle station
     rreq_east: request_east_t;
@@ -177,33 +174,100 @@ begin
   return env.owner[s] = UPSTREAM | (dut.cred_out.valid & dut.cred_out.slot = s);
 end;
 
+function entry_count(g: group_t): buffer_count_t;
+var
+  count: buffer_count_t;
+begin
+  count := 0;
+  for k: buffer_index_t do
+    if dut.group[g].entry[k].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Group request of this cycle, from the group's own request register
+function read_hit(g: group_t): boolean;
+begin
+  return dut.rreq_mid.valid & dut.rreq_mid.group = g;
+end;
+
+function match(g: group_t; k: buffer_index_t): boolean;
+begin
+  return read_hit(g) & dut.group[g].entry[k].valid
+         & dut.group[g].entry[k].slot = dut.rreq_mid.slot;
+end;
+
+function any_match(g: group_t): boolean;
+begin
+  for k: buffer_index_t do
+    if match(g, k) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Walk the ring from the drain pointer and keep the last match
+function newest_match(g: group_t): buffer_index_t;
+var
+  k: buffer_index_t;
+  newest: buffer_index_t;
+begin
+  for step: buffer_index_t do
+    k := (dut.group[g].drain_pointer + step) % BUFFER_DEPTH;
+    if match(g, k) then
+      newest := k;
+    end;
+  end;
+  return newest;
+end;
+
+function reuse(g: group_t): boolean;
+begin
+  return read_hit(g) & dut.group[g].held_valid & dut.group[g].held_slot = dut.rreq_mid.slot;
+end;
+
+function macro_read(g: group_t): boolean;
+begin
+  return read_hit(g) & !any_match(g) & !reuse(g);
+end;
+
+function drain(g: group_t): boolean;
+begin
+  return entry_count(g) > 0 & !macro_read(g);
+end;
+
 procedure reset_dut(var d: dut_t);
 begin
   undefine d.ingress;
   d.ingress_count := 0;
-  d.ready := true;
+  d.station_credit := STATION_CREDITS;
+  undefine d.station;
+  d.station_count := 0;
   for g: group_t do
-    d.credit[g] := CREDITS;
-    d.group[g].count := 0;
-    undefine d.group[g].entry;
+    d.wcred_mid[g] := CREDITS;
+    for k: buffer_index_t do
+      d.group[g].entry[k].valid := false;
+      undefine d.group[g].entry[k].slot;
+      undefine d.group[g].entry[k].beat;
+      undefine d.group[g].entry[k].fresh;
+    end;
+    d.group[g].write_pointer := 0;
+    d.group[g].drain_pointer := 0;
     undefine d.group[g].rdata;
     undefine d.group[g].rdata_slot;
     d.group[g].held_valid := false;
     undefine d.group[g].held_slot;
     d.group[g].forward_hit := false;
     undefine d.group[g].forward_entry;
-    d.wcred_mid[g] := false;
     d.rsel[g].valid := false;
     undefine d.rsel[g].slot;
   end;
   for s: slot_t do
     d.wr_pending[s] := false;
   end;
-  d.wbus_mid.valid := false;
-  undefine d.wbus_mid.slot;
-  undefine d.wbus_mid.beat;
-  undefine d.wbus_mid.group;
-  undefine d.wbus_mid.fresh;
   d.rreq_east.valid := false;
   undefine d.rreq_east.slot;
   undefine d.rreq_east.beat;
@@ -230,7 +294,10 @@ end;
 
 -- A newly accepted write makes every older copy of its beat stale
 procedure supersede(var d: dut_t; s: slot_t; b: beat_t);
+var
+  g: group_t;
 begin
+  g := group_of(s, b);
   for i: ingress_index_t do
     if i < d.ingress_count then
       if d.ingress[i].slot = s & d.ingress[i].beat = b then
@@ -238,22 +305,24 @@ begin
       end;
     end;
   end;
-  if d.wbus_mid.valid then
-    if d.wbus_mid.slot = s & d.wbus_mid.beat = b then
-      d.wbus_mid.fresh := false;
-    end;
-  end;
-  for i: buffer_index_t do
-    if i < d.group[group_of(s, b)].count then
-      if d.group[group_of(s, b)].entry[i].slot = s then
-        d.group[group_of(s, b)].entry[i].fresh := false;
+  for i: station_index_t do
+    if i < d.station_count then
+      if d.station[i].slot = s & d.station[i].beat = b then
+        d.station[i].fresh := false;
       end;
     end;
   end;
-  d.group[group_of(s, b)].memory[s] := false;
-  if !isundefined(d.group[group_of(s, b)].rdata_slot) then
-    if d.group[group_of(s, b)].rdata_slot = s then
-      d.group[group_of(s, b)].rdata := false;
+  for k: buffer_index_t do
+    if !isundefined(d.group[g].entry[k].slot) then
+      if d.group[g].entry[k].slot = s then
+        d.group[g].entry[k].fresh := false;
+      end;
+    end;
+  end;
+  d.group[g].memory[s] := false;
+  if !isundefined(d.group[g].rdata_slot) then
+    if d.group[g].rdata_slot = s then
+      d.group[g].rdata := false;
     end;
   end;
 end;
@@ -271,15 +340,15 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
     e: env_t;
     accept: boolean;
     leave: boolean;
+    depart: boolean;
     head: beat_entry_t;
-    read_hit: array [group_t] of boolean;
-    reuse: array [group_t] of boolean;
-    macro_read: array [group_t] of boolean;
-    drain: array [group_t] of boolean;
-    match_count: 0..BUFFER_DEPTH;
-    newest_match: buffer_index_t;
+    bus: beat_entry_t;
+    has_credit: array [group_t] of boolean;
+    group_write: array [group_t] of boolean;
+    drains: array [group_t] of boolean;
+    forward: boolean;
     fresh: boolean;
-    arrival: buffer_entry_t;
+    k: buffer_index_t;
   begin
     d := dut;
     e := env;
@@ -314,26 +383,49 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
       end;
     end;
 
-    -- West pins and ingress
-    accept := w != 0 & dut.ready;
+    -- Decide the moves of this cycle
+    for g: group_t do
+      drains[g] := drain(g);
+    end;
+
+    accept := w != 0 & dut.ingress_count < INGRESS_DEPTH;
+
     leave := false;
     if dut.ingress_count > 0 then
       head := dut.ingress[0];
-      leave := dut.credit[head.group] > 0;
+      leave := dut.station_credit > 0;
     end;
 
-    -- Mark the slots of the accepted beat and of every beat in the ingress
+    -- Use only the credits counted at earlier edges
+    -- A credit counted in its drain's own cycle would let the station refill
+    -- that entry at the same edge, before a read that took its copy has used it.
+    depart := false;
+    for g: group_t do
+      has_credit[g] := dut.wcred_mid[g] > 0;
+      group_write[g] := false;
+    end;
+    if dut.station_count > 0 then
+      bus := dut.station[0];
+      depart := has_credit[bus.group];
+      group_write[bus.group] := depart;
+    end;
+
+    -- Mark the slots with a beat at the pins, in the ingress or in the station
     for s: slot_t do
       d.wr_pending[s] := accept & write_slot(w) = s;
-      for i: ingress_index_t do
-        if i < dut.ingress_count then
-          if dut.ingress[i].slot = s then
-            d.wr_pending[s] := true;
-          end;
-        end;
+    end;
+    for i: ingress_index_t do
+      if i < dut.ingress_count then
+        d.wr_pending[dut.ingress[i].slot] := true;
+      end;
+    end;
+    for i: station_index_t do
+      if i < dut.station_count then
+        d.wr_pending[dut.station[i].slot] := true;
       end;
     end;
 
+    -- Send the oldest ingress beat and count the station's entries
     if leave then
       for i: ingress_index_t do
         if i < INGRESS_DEPTH - 1 then
@@ -342,44 +434,48 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
       end;
       undefine d.ingress[INGRESS_DEPTH - 1];
       d.ingress_count := dut.ingress_count - 1;
+      d.station_credit := d.station_credit - 1;
+    end;
+    if depart then
+      assert dut.station_credit < STATION_CREDITS "station credit overflow";
+      d.station_credit := d.station_credit + 1;
     end;
 
-    -- Take a credit on leave and return one from the middle station
-    for g: group_t do
-      if leave then
-        if head.group = g then
-          assert dut.credit[g] > 0 "credit underflow";
-          d.credit[g] := d.credit[g] - 1;
+    -- Move the station up after a departure, then fill its lowest free entry
+    if depart then
+      for i: station_index_t do
+        if i < STATION_DEPTH - 1 then
+          d.station[i] := dut.station[i + 1];
         end;
       end;
-      if dut.wcred_mid[g] then
-        assert d.credit[g] < CREDITS "credit overflow";
-        d.credit[g] := d.credit[g] + 1;
-      end;
+      undefine d.station[STATION_DEPTH - 1];
+      d.station_count := dut.station_count - 1;
+    end;
+    if leave then
+      assert dut.station_count < STATION_DEPTH "station overflow";
+      d.station[d.station_count] := head;
+      d.station_count := d.station_count + 1;
     end;
 
-    -- Write bus middle station
-    if leave then
-      d.wbus_mid.valid := true;
-      d.wbus_mid.slot := head.slot;
-      d.wbus_mid.beat := head.beat;
-      d.wbus_mid.group := head.group;
-      d.wbus_mid.fresh := head.fresh;
-    else
-      d.wbus_mid.valid := false;
-      undefine d.wbus_mid.slot;
-      undefine d.wbus_mid.beat;
-      undefine d.wbus_mid.group;
-      undefine d.wbus_mid.fresh;
+    -- Count a group credit from a drain and spend one on a write
+    for g: group_t do
+      if drains[g] then
+        assert dut.wcred_mid[g] < CREDITS "group credit overflow";
+        d.wcred_mid[g] := d.wcred_mid[g] + 1;
+      end;
+      if group_write[g] then
+        d.wcred_mid[g] := d.wcred_mid[g] - 1;
+      end;
     end;
 
     -- Check the word that each data station takes
     for g: group_t do
       if dut.rsel[g].valid then
         if dut.group[g].forward_hit then
-          assert dut.group[g].forward_entry < dut.group[g].count "forwarded entry has left the buffer";
-          assert dut.group[g].entry[dut.group[g].forward_entry].slot = dut.rsel[g].slot "forwarded entry holds another beat";
-          fresh := dut.group[g].entry[dut.group[g].forward_entry].fresh;
+          k := dut.group[g].forward_entry;
+          assert !isundefined(dut.group[g].entry[k].slot) "forwarded entry is empty";
+          assert dut.group[g].entry[k].slot = dut.rsel[g].slot "forwarded entry holds another beat";
+          fresh := dut.group[g].entry[k].fresh;
         else
           assert !isundefined(dut.group[g].rdata) "station takes a stale macro output";
           assert dut.group[g].rdata_slot = dut.rsel[g].slot "macro output holds another beat";
@@ -389,41 +485,22 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
       end;
     end;
 
-    -- Give the macros to a read that the held output cannot answer, else drain
     for g: group_t do
-      read_hit[g] := dut.rreq_mid.valid & dut.rreq_mid.group = g;
-      match_count := 0;
-      if read_hit[g] then
-        for i: buffer_index_t do
-          if i < dut.group[g].count then
-            if dut.group[g].entry[i].slot = dut.rreq_mid.slot then
-              match_count := match_count + 1;
-              newest_match := i;
-            end;
-          end;
-        end;
-      end;
-      reuse[g] := read_hit[g] & dut.group[g].held_valid
-                  & dut.group[g].held_slot = dut.rreq_mid.slot & match_count = 0;
-      macro_read[g] := read_hit[g] & !reuse[g];
-      drain[g] := dut.group[g].count > 0 & !macro_read[g];
-      assert !(macro_read[g] & drain[g]) "macro gets a read and a write in one cycle";
-
-      -- Return the credit in the cycle of the drain
-      d.wcred_mid[g] := drain[g];
+      assert !(macro_read(g) & drains[g]) "macro gets a read and a write in one cycle";
 
       -- Select the data station
-      d.rsel[g].valid := read_hit[g];
-      if read_hit[g] then
+      d.rsel[g].valid := read_hit(g);
+      if read_hit(g) then
         d.rsel[g].slot := dut.rreq_mid.slot;
       else
         undefine d.rsel[g].slot;
       end;
 
       -- Forward the newest matching entry
-      d.group[g].forward_hit := match_count > 0;
-      if match_count > 0 then
-        d.group[g].forward_entry := newest_match;
+      forward := any_match(g);
+      d.group[g].forward_hit := forward;
+      if forward then
+        d.group[g].forward_entry := newest_match(g);
       else
         undefine d.group[g].forward_entry;
       end;
@@ -431,39 +508,45 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
       -- Read the macros and hold their output
       -- The output is dropped from the state when the hold ends, because no
       -- station takes it again before the next macro read sets it.
-      if macro_read[g] then
+      if macro_read(g) then
         d.group[g].rdata := dut.group[g].memory[dut.rreq_mid.slot];
         d.group[g].rdata_slot := dut.rreq_mid.slot;
         d.group[g].held_valid := true;
         d.group[g].held_slot := dut.rreq_mid.slot;
-      elsif drain[g] & dut.group[g].held_valid & dut.group[g].entry[0].slot = dut.group[g].held_slot then
+      elsif drains[g] & dut.group[g].held_valid & dut.group[g].entry[dut.group[g].drain_pointer].slot = dut.group[g].held_slot then
         d.group[g].held_valid := false;
         undefine d.group[g].held_slot;
         undefine d.group[g].rdata;
         undefine d.group[g].rdata_slot;
       end;
 
-      -- Write the oldest entry into the macros and move the rest down
-      if drain[g] then
-        d.group[g].memory[dut.group[g].entry[0].slot] := dut.group[g].entry[0].fresh;
-        for i: buffer_index_t do
-          if i < BUFFER_DEPTH - 1 then
-            d.group[g].entry[i] := dut.group[g].entry[i + 1];
-          end;
-        end;
-        undefine d.group[g].entry[BUFFER_DEPTH - 1];
-        d.group[g].count := dut.group[g].count - 1;
+      -- Write the entry at the drain pointer into the macros
+      if drains[g] then
+        k := dut.group[g].drain_pointer;
+        assert dut.group[g].entry[k].valid "drain of an empty entry";
+        d.group[g].memory[dut.group[g].entry[k].slot] := dut.group[g].entry[k].fresh;
+        d.group[g].entry[k].valid := false;
+        d.group[g].drain_pointer := (k + 1) % BUFFER_DEPTH;
       end;
 
-      -- Put the beat from the write bus in the lowest free entry
-      if dut.wbus_mid.valid then
-        if dut.wbus_mid.group = g then
-          assert d.group[g].count < BUFFER_DEPTH "write buffer overflow";
-          arrival.slot := dut.wbus_mid.slot;
-          arrival.beat := dut.wbus_mid.beat;
-          arrival.fresh := dut.wbus_mid.fresh;
-          d.group[g].entry[d.group[g].count] := arrival;
-          d.group[g].count := d.group[g].count + 1;
+      -- Fill the entry at the write pointer from the bus
+      if group_write[g] then
+        k := dut.group[g].write_pointer;
+        assert !d.group[g].entry[k].valid "write buffer overflow";
+        d.group[g].entry[k].valid := true;
+        d.group[g].entry[k].slot := bus.slot;
+        d.group[g].entry[k].beat := bus.beat;
+        d.group[g].entry[k].fresh := bus.fresh;
+        d.group[g].write_pointer := (k + 1) % BUFFER_DEPTH;
+      end;
+
+      -- Forget the data of written entries that no read selects
+      -- No read can select such an entry again before a beat fills it.
+      for i: buffer_index_t do
+        if !d.group[g].entry[i].valid & !(d.group[g].forward_hit & d.group[g].forward_entry = i) then
+          undefine d.group[g].entry[i].slot;
+          undefine d.group[g].entry[i].beat;
+          undefine d.group[g].entry[i].fresh;
         end;
       end;
     end;
@@ -479,8 +562,6 @@ ruleset w: write_input_t; r: read_input_t; o: offer_input_t do
       d.ingress_count := d.ingress_count + 1;
       e.written[write_slot(w)][write_beat(w)] := true;
     end;
-
-    d.ready := d.ingress_count < INGRESS_DEPTH;
 
     -- Release from the middle station to the west output
     d.cred_out.valid := dut.rreq_mid.valid & dut.rreq_mid.last;
@@ -550,12 +631,20 @@ begin
   reset_env(env);
 end;
 
--- Every credit of a group is in the west, on the bus, in the buffer or returning
-invariant "credits are conserved"
+-- Every station credit is in the ingress or held by a station entry
+invariant "station credits are conserved"
+  dut.station_credit + dut.station_count = STATION_CREDITS;
+
+-- Every group credit is in the station or held by a buffer entry
+invariant "group credits are conserved"
   forall g: group_t do
-    dut.credit[g] + dut.group[g].count
-    + (dut.wbus_mid.valid & dut.wbus_mid.group = g ? 1 : 0)
-    + (dut.wcred_mid[g] ? 1 : 0) = CREDITS
+    dut.wcred_mid[g] + entry_count(g) = CREDITS
+  end;
+
+-- The valid entries run from the drain pointer up to the write pointer
+invariant "ring is in order"
+  forall g: group_t do
+    entry_count(g) > 0 -> dut.group[g].entry[dut.group[g].drain_pointer].valid
   end;
 
 -- No beat of a slot that the downstream reads is still on its way
@@ -563,12 +652,19 @@ invariant "no pending beat of a downstream slot"
   forall s: slot_t do
     (env.owner[s] = DOWNSTREAM | env.owner[s] = RETURNING) ->
       ((forall i: ingress_index_t do i < dut.ingress_count -> dut.ingress[i].slot != s end)
-       & (dut.wbus_mid.valid -> dut.wbus_mid.slot != s))
+       & (forall i: station_index_t do i < dut.station_count -> dut.station[i].slot != s end))
+  end;
+
+-- A read of the slot read in the cycle before, with a buffered copy, leaves the macros to a drain
+invariant "repeated read of a buffered slot stops no drain"
+  forall g: group_t do
+    (read_hit(g) & dut.rsel[g].valid & dut.rsel[g].slot = dut.rreq_mid.slot & any_match(g))
+      -> drain(g)
   end;
 
 -- From every state the buffer can drain and all slots come home
 liveness "buffer drains and all slots return"
-  dut.ingress_count = 0 & !dut.wbus_mid.valid & !dut.rreq_east.valid & !dut.rreq_mid.valid
-  & !dut.cred_out.valid
-  & (forall g: group_t do dut.group[g].count = 0 & dut.credit[g] = CREDITS end)
+  dut.ingress_count = 0 & dut.station_count = 0
+  & !dut.rreq_east.valid & !dut.rreq_mid.valid & !dut.cred_out.valid
+  & (forall g: group_t do entry_count(g) = 0 & dut.wcred_mid[g] = CREDITS end)
   & (forall s: slot_t do env.owner[s] = UPSTREAM end);
