@@ -5,7 +5,11 @@
 proc route_repaired_stage {name} {
   global_route -end_incremental
   set_routing_layers -signal M2-M7 -clock M6-M7
-  detailed_route -output_drc $::env(PNR_DIR)/$name.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+  # Stop the router after ten minutes and leave what it could not clear to reroute_violations
+  # A route that does not close otherwise keeps trying new starts for as long as they gain.
+  detailed_route -output_drc $::env(PNR_DIR)/$name.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+    -droute_time_limit 600
   reroute_violations $::env(PNR_DIR)/$name.drc.rpt
   check_placement
   save_stage $name
