@@ -484,6 +484,10 @@ The levers, in the order of what they should save:
        after the tree and a worse slack, so it was dropped.
      - Cells and slack at global route (L4b)
 
+Release 1.4 mends hold with a margin of 3 ps on the global routes, so that
+the routed repair adds fewer hold cells to a finished route (877 against
+1,261 on layout F16c, whose route did not close around them).
+
 The attribute buffer's gates are one a macro rather than one a group, so
 that each gate stands beside its macro's clock feed. The read data bus's
 cross-section and the lanes' stage gating (about 3 mW, with lanes valid in
