@@ -77,9 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=shapes",
-      "+test=shapes +seed=2",
       "+test=ready",
-      "+test=ready +seed=3",
       "+test=attr",
       "+test=ahb",
       "+test=core_reset",
@@ -87,10 +85,7 @@
       "+test=feedthrough",
       "+test=readback_reset",
       "+test=readback_reset_pair",
-      "+test=attr_rate",
-      "+test=attr_rate +seed=2",
-      "+test=attr_read_hold",
-      "+test=attr_read_buffered",
+      "+test=attr_write",
       "+test=status_idle"
     ]
   },
