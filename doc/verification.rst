@@ -24,8 +24,16 @@ The bench runs in Verilator, as the sign-off command runs it, and in the
 four-state simulator. Each run has a watchdog and ends with ``BENCH PASS``
 only if every check passed. The first ten runs take about 7.4 s of
 simulation, and test=readback_reset about 1.2 s more. test=readback_reset_pair
-took 3.3 s on a busy machine, where test=readback_reset took 1.7 s. The five
-runs of the attribute write path and STATUS idle take under 0.5 s each.
+took 3.3 s on a busy machine, where test=readback_reset took 1.7 s. The
+tests of the attribute write path and STATUS idle take under 0.5 s each.
+
+The sign-off command takes twelve runs at most, so its list in design.json
+runs test=attr_rate, test=attr_read_hold and test=attr_read_buffered as one
+run, test=attr_write, one after the other with the bench drained between
+them, and leaves out the second seeds of test=shapes, test=ready and
+test=attr_write, which ``make bench`` runs as well. test=attr_write gives
+the figures of the three tests run alone, but for the worst wait in the
+alternating part of test=attr_read_hold (31 rather than 28 cycles).
 
 ======================== ===========================================================
 Run                      Contents

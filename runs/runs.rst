@@ -17,6 +17,9 @@ runs S7 and R4 judged. Release 1.3 is commit ``34baa85``, layout F13 with
 spare cells, which run S8 judged. Release 1.3.1 is commit ``8acc840``,
 layout F15: F13 with the readback fix and a hold delay made in metal from
 its spares (fix stage of ``3206ca8``), which runs S12 and R5 signed off.
+Release 1.4 is commit ``449471f``, layout F16, a new full layout of the
+RTL with the attribute write path mended, which run S13 judged (SIGNOFF FAIL
+on the electrical check alone); it is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -751,3 +754,73 @@ its spares (fix stage of ``3206ca8``), which runs S12 and R5 signed off.
      - n/a
      - 129,481 placed cells
      - Release 1.3.1 signed off
+   * - F16a
+     - 104,723 cells, four-entry groups
+     - global route, failed (congestion)
+     - n/a
+     - n/a
+     - n/a
+     - 27% of the die over capacity, 15,515 tracks over 115%
+     - n/a
+     - 67.1% in the channel
+     - The attribute write path (release 1.4)
+   * - F16b
+     - as F16a, group fences at 0.8
+     - global route, failed (congestion)
+     - n/a
+     - n/a
+     - n/a
+     - 27%, 15,515 tracks over 115%
+     - n/a
+     - 63.8% in the channel
+     - The attribute write path (release 1.4)
+   * - F16c
+     - 100,651 cells, middle station credits
+     - routed repair, failed (shorts)
+     - +15.1 (routed)
+     - n/a
+     - -12.1 before repair
+     - 20,203 (10% of the die)
+     - route 0; repair left 75 markers and 59 shorts
+     - 61.8% in the channel
+     - The attribute write path (release 1.4)
+   * - F16d
+     - as F16c, repair routed from nothing
+     - routed repair, stopped
+     - n/a
+     - n/a
+     - n/a
+     - as F16c
+     - 1,199 to 1,782 markers after three starts
+     - 61.8% in the channel
+     - The attribute write path (release 1.4)
+   * - F16e
+     - as F16c, layer adjustment 0.35
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 7% of the die
+     - n/a
+     - 61.8% in the channel
+     - The attribute write path (release 1.4)
+   * - F16
+     - as F16e, hold margin 3 ps on the global routes
+     - gds
+     - +16.5 (flow's own), +17.0 (flow check)
+     - 0
+     - +2.1
+     - 7% of the die
+     - 0 router markers at every routed stage
+     - 68.1%
+     - The attribute write path (release 1.4)
+   * - S13
+     - layout of F16, commit 449471f
+     - whole sign-off with --record
+     - +17.0 (sign-off)
+     - 0
+     - +1.6 (sign-off)
+     - n/a
+     - SIGNOFF FAIL, 27 checks passed, electrical failed (two clock buffer slews at 0.1644 and 0.1602 ns); nine of nine own scripts pass
+     - 68.1%
+     - The attribute write path (release 1.4)
