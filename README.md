@@ -10,7 +10,7 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-*The layout of run F14 (release 1.3.1 is F15, which differs in 14 patched nets; west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges; the 102 spare groups are too small to show at this scale.*
+*The layout of run F16, release 1.4 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges.*
 
 ## Releases
 
@@ -24,126 +24,117 @@ the commit is the name of record.
 | 1.2 | `903a30c` (figures from `e052fad`) | F12 | S7, R4 | Macro and setup stage clock gates, hold repair without padding, pull and mend stages; power 121.8 mW |
 | 1.3 | `34baa85` | F13 | S8 | 102 spare groups, M9 strap pairs moved off the macros' halos (VDD drop 0.80%), the east read station's valid register fenced (clk skew 52.3 ps) |
 | 1.3.1 | `8acc840` (fix stage of `3206ca8`) | F15 | S12, R5 | Metal-only fix on F13: the readback across a short core reset, and one hold delay, from spare cells; masks from V4 up unchanged; hand-off views timed as sign-off times them |
+| 1.4 | `449471f` (not signed off) | F16 | S13 | The attribute write path at one beat a clock to any group in any order, writes that go on while one slot is read over and over, STATUS bit 0 without the idle clock during a read; a new full layout |
 
-Each release builds from its own commit in a clean clone: `make gds` for 1.0 to 1.3 (run F12v rebuilt 1.2
-stage for stage), and `make eco` for 1.3.1, which builds release 1.3's layout from commit `34baa85` out of the
-repository's history (it needs the history, not a shallow clone) and then makes the fix.
+Each release builds from its own commit in a clean clone: `make gds` for 1.0 to 1.3 and 1.4 (run F12v rebuilt
+1.2 stage for stage), and `make eco` for 1.3.1, which builds release 1.3's layout from commit `34baa85` out of
+the repository's history (it needs the history, not a shallow clone) and then makes the fix. Release 1.4 is a
+full layout of changed RTL, so it needs no metal fix: the fix's scripts (`flow/eco.mk` and `flow/eco*`,
+`signoff/lpu_eco.toml`, the note [doc/eco.rst](doc/eco.rst)) stay in the tree, outside CI and `make signoff`,
+and run as recorded at commit `8acc840`, whose RTL they were checked against.
 
 ## Status
 
-Release 1.3.1 is commit `8acc840`, on layout F15: release 1.3's layout F13
-with two changes made in metal alone, from its spare cells. The readback
-across a short core reset now ends with the entry's data or ERROR at any
-`hclk` period (the core holds each reset in a flag until the fabric side has
-seen it), and one write ingress register's data is delayed past a 1.7 ps
-hold miss that F13 left at the fast corner. `make signoff-eco
-SIGNOFF_ARGS=--record` in a clean clone (run S12; the base built from
-release 1.3's commit out of the history with F13's MD5 sum at every stage)
-gave **SIGNOFF PASS** with 29 checks, the frozen, equivalence and rtl checks
-judged, and the release run `signoff run signoff/lpu_eco.toml -D
-layout=build/eco --release` (run R5) gave **SIGNOFF PASS** with 30 checks.
-Eight of the nine own scripts pass; the bus plan fails (see Open). The rtl
-check rests 219 of its 110,231 compare points on random cycles, not a proof.
-Timing through the SRAM macros rests on their typical-only views, derated by
-10%, and is an estimate, as are power and static drop. The figures below
-come from commit `8acc840` (S12, R5) and `34baa85` (S8). See
-[runs/runs.rst](runs/runs.rst) and its records The metal fix (release 1.3.1)
-and Release 1.3.1 signed off.
+Release 1.4 is commit `449471f`, on layout F16: a new full layout of the
+RTL with three faults of the attribute write path and STATUS mended. Each
+group's write credits are counted at the write bus middle station, so one
+group takes a beat every clock in any order of slots and beat numbers; a
+read of a buffered beat or of the slot that the group's macros read last
+leaves the macros to the writes, so reads of one slot in every cycle stop no
+write; and the buffer's idle term counts the east read register, so STATUS
+bit 0 shows no idle clock while a read is in flight. The sign-off command
+on F16 with `--record` (run S13, `signoff run signoff/lpu.toml -D
+layout=build/pnr -j 8 --record`; the project's own scripts ran on the same
+layout from `make signoff` and `make handoff` at commit `1dd5e3d`, whose
+RTL and flow are those of `449471f`) gave **SIGNOFF FAIL with 27 checks passed and the electrical check failed on two clock buffer slews (see Open)**. The release run (`--release`) was not
+run on F16: the command refuses `--record` and `--release` in one run, and
+the release run, about 75 minutes, did not fit after the recording run.
+Release 1.3.1 (`8acc840`, S12, R5) stays the last signed-off release. All nine of the project's own scripts pass on F16, the bus plan among them. Timing through the SRAM
+macros rests on their typical-only views, derated by 10%, and is an
+estimate, as are power and static drop. The figures below come from commit
+`449471f` (S13 and the bench) and, for earlier releases, from the runs
+named. See [runs/runs.rst](runs/runs.rst) and its record The attribute write
+path (release 1.4).
 
-The fix on F15, from the frozen check of S12 and the stage's log:
-
-| Item | Release 1.3.1 against 1.3 |
-|---|---|
-| Cells | none added, removed, moved or resized (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized` all 0) |
-| Spares used | 7 of 1,632: `spare_41_flop1` (the flag), `spare_41_flop0` and `spare_60_flop0` (its echo), `spare_41_aoi210` (set and clear), `spare_41_inv1` and `spare_41_inv2`, and `spare_93_buf0` (the hold delay) |
-| Nets rerouted | 17 by the frozen check (the stage routes 14 anew, all on M2 to M4) |
-| Masks changed | M1 (pads of new V1 vias), V1, M2, V2, M3, V3 and M4 |
-| Masks kept | V4, M5, V5, M6, V6, M7, V7, M8, V8 and M9, with the cells (base layers), pins, pin order, outline and clock tree |
-
-Release 1.3 is commit `34baa85`, on layout F13. It adds to release 1.2's RTL,
-constraints and flow 102 spare groups (1,632 cells, 196 um2), M9 strap pairs
-moved off the macros' halos, and a fence that holds the east read station's
-valid register near its station. `make signoff SIGNOFF_ARGS=--record` in a
-clean clone gave **SIGNOFF PASS** with 28 checks, the lock judged (run S8),
-and six of the project's nine own scripts passing (the flow check, the bus
-plan and the hand-off views failed). The hand-off views of F13, written
-again with commit `8acc840`, now read back at both corners. The release run
-was not run on F13.
-
-| Target | Specification or aim | F12 (release 1.2) | F13 (release 1.3) | F15 (S12, R5) | Run |
+| Target | Specification or aim | F13 (release 1.3) | F15 (release 1.3.1) | F16 (release 1.4) | Run |
 |---|---|---|---|---|---|
-| Power at TT on the workload | at most 191.4 mW | 121.8 mW | 123.5 mW | 123.5 mW | S7, S8, S12 |
-| Standard cells' power (power less macros) | at most 65.9 mW | 60.9 mW | 62.6 mW | 62.6 mW | S7, S8, S12 |
-| Placed cells | at most 134,800 | 130,938 | **138,640** (missed, see Open) | 138,640 (no cell added) | S7, S8, S12 |
-| Static drop | 2% a rail, with the worst point's cause | VDD 1.77%, VSS 0.76% | VDD 0.80% (a leaf buffer at the top row's east end), VSS 0.98% (the clock root buffer beside the `clk` pin) | VDD 0.80%, VSS 0.98% | S7, S8, S12 |
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +10.8 ps, hold +2.0 ps | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | S7, S8, S12 |
-| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S7, S8, S12 |
-| Port registers near the mean clock | within 35.5 ps | 18.7 ps | 19.1 ps | 19.1 ps | S7, S8, S12 |
-| Clock insertion and skew (`clk`, project's script) | (reported) | SS 392.8 / 74.6 ps, FF 250.3 / 57.2 ps | SS 382.6 / 52.3 ps, FF 245.2 / 51.0 ps | as F13 | F12, F13 |
+| Power at TT on the workload | at most 191.4 mW | 123.5 mW | 123.5 mW | 123.4 mW | S8, S12, S13 |
+| Standard cells' power (power less macros) | at most 65.9 mW | 62.6 mW | 62.6 mW | 62.5 mW | S8, S12, S13 |
+| Placed cells | at most 134,800 | **138,640** | 138,640 | **140,126** (missed, see Open) | S8, S12, S13 |
+| Static drop | 2% a rail | VDD 0.80%, VSS 0.98% | VDD 0.80%, VSS 0.98% | VDD 0.89%, VSS 0.78% | S8, S12, S13 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | setup +17.0 ps, hold +1.6 ps | S8, S12, S13 |
+| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S8, S12, S13 |
+| Port registers near the mean clock | within 35.5 ps | 19.1 ps | 19.1 ps | 19.5 ps | S8, S12, F16 (project's script) |
+| Clock insertion and skew (`clk`, project's script) | (reported) | SS 382.6 / 52.3 ps | as F13 | SS 388.6 to 458.4 ps, skew 69.8 ps | F13, F16 |
 | Attribute read latency, feedthrough latency | at most 6, at most 4 | 6, 3 | 6, 3 | 6, 3 | bench |
-| Primitives, fragments, full-slot primitives a clock | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | the same | the same | bench |
-| Readback across a short core reset | every transfer ends, at `hclk` 1.25 to 100 ns | hangs from about 7 ns | hangs from about 7 ns | ends with data or ERROR (test=readback_reset, test=readback_reset_pair) | bench |
-| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | 98,064 | 97,314 synthesized from the fixed RTL; the layout is F13's netlist with the patch | S8, S12 |
-| Utilization, SLVT share | (reported), at most 35% | 66.6%, 11.0% | 67.8%, 12.0% | as F13 | F12, F13 |
-| Wire | (reported) | 1.896 m | 1.958 m | 1.958 m | S7, S8, S12 |
-| Spare cells | about 1% of the cells' area, every register within about 25 um of a group | none | 102 groups, 196.3 um2 (0.86% of the final cells' area), farthest register 19.7 um | 7 used (F15) | F13, S11 |
-| DRC, LVS | no marker beyond a stock block's | 0 judged markers on at least 399 of 594 windows | 0 judged markers on 119 windows (S8); LVS passes | 0 judged markers on at least 380 of 594 windows (S12, R5, D18 to D24); LVS passes | S8, S12, D18-D24 |
-| Bus plan | every segment positive, every station member within its reach | met | **missed**: one member 51.5 um from its station (reach 50 um) | missed, as F13 | F13, S12 |
-| Hand-off views | read back and agree with the layout | agree | slow view 23.5 ps pessimistic at one hold arc (check: 20 ps); written again with `8acc840`, both corners agree | agree (slow 4.4 ps, fast 2.8 ps at most) | S8, S12 |
+| Primitives, fragments, full-slot primitives a clock (workload) | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | the same | 0.9916, 1.0000, 0.1249 | bench |
+| Points a clock, slots eight apart / random slots / random beats | at least 0.97 | 0.4329 / 0.9020 / 0.8982 | the same | 1.0000 / 0.9967 / 0.9960 | test=attr_rate |
+| Headers a clock with eight beats, beats of the next slots between | at least 0.121 | 0.1212 (0.1203 at seed 2) | the same | 0.1253 | test=attr_rate |
+| Worst wait of a beat while one slot is read in every cycle | a few cycles | 1,997 cycles | the same | 1 cycle | test=attr_read_hold |
+| STATUS reads showing idle while a point or a read is held | none | 4 of 1,044 | the same | 0 of 1,061 | test=status_idle |
+| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | as F13 | 100,651 synthesized | S13 |
+| Utilization, SLVT share | (reported), at most 35% | 67.8%, 12.0% | as F13 | 68.1%, 13.2% | F13, F16 |
+| Wire | (reported) | 1.958 m | 1.958 m | 1.953 m | S8, S12, S13 |
+| DRC, LVS | no marker beyond a stock block's | 0 judged markers on 119 windows; LVS passes | 0 judged markers on at least 380 of 594 windows | 0 judged markers on 119 windows; LVS passes | S8, S12, S13 |
+| Bus plan | every segment positive, every station member within its reach | missed (51.5 um, reach 50 um) | missed, as F13 | met | F13, S12, F16 |
+| Hand-off views | read back and agree with the layout | agree (written again) | agree | agree (slow 7.9 ps pessimistic at most) | S12, F16 |
 
-Closed: the readback across a short core reset (test=readback_reset hangs
-on release 1.3's RTL from 20 ns and passes on the fix; test=readback_reset_pair
-checks back-to-back resets as the specification now words them; equivalence,
-coverage, mutants and the four-state run pass on the changed RTL); the
-review's findings, each with its test (Design review); the static drop on VDD
-(1.77% to 0.80%); the clock skew (74.6 to 52.3 ps at SS) with the valid
-register held at its station before the tree; the setup unit bench's file
-list; the spares, with every register within 19.7 um of a group and nothing
-added at the router's hot spot; release 1.3's layout built from its commit out
-of the history with F13's MD5 sum at every stage, and release 1.2 rebuilt the
-same way (F12v); on F15, the frozen check with the masks from V4 up kept and
-no cell added, moved or resized, the equivalence check against the
-resynthesized RTL, the rtl check, the crossings and the flow check at both
-corners; release 1.3.1 signed off (S12, and R5 with the release bars),
-from a clean clone; the hand-off models' gap at `attr_wr_beat[2]`, traced
-to the router's timing of tied gate inputs.
+Closed: the three faults of the attribute write path and STATUS, each with
+a bench test that fails on release 1.3.1's RTL and passes on release 1.4's
+(test=attr_rate, test=attr_read_hold, test=status_idle, run together with
+test=attr_read_buffered as test=attr_write in sign-off); two reviews of the
+change (Design review) and the group buffer model brought to it, with
+fourteen mutants each reported (Protocol models); the corrections of the
+interface specification and the integration notes; the bus plan on F16; the
+readback across a short core reset (release 1.3.1's fix, in the RTL since);
+the static drop and clock work of releases 1.2 and 1.3.
 
 Open:
 
-* Placed cells: F13 and F15 have 138,640, 3.0% over the aim of 134,800
-  (F12: 130,938). The spares add 1,632; the rest comes from the clock tree
-  stage's setup repair, which on F13 took out 10,009 buffers and put in
-  17,108 where on F12 it only resized cells. Trial T3 (that repair limited
-  to sizing and swaps) ended at 132,361 with the flow check passing; trial
-  T4, the same change on today's netlist, has 129,481 placed cells at global
-  route. Neither is signed off, and a metal fix can't remove cells.
-* Bus plan: the fragment stream's lane station has lane 0's output valid
-  register 51.5 um from the station's median (reach 50 um), beside the
-  divider's last valid stage that feeds it; every segment of every bus is
-  positive. Trial T4's fence holds both lanes' valid registers within 4 um of
-  the median at placement. On today's netlist T4 also showed the slot credit
-  registers leaving the west pins, which needs a fence before the next
-  all-layer release is routed.
-* The release run on F13 (release 1.3) was not run: the machine runs one
-  whole sign-off at a time, and S12 and R5 took the session.
-* DRC: ten draws on F15 judged at least 380 of the die's 594 windows (64%)
-  with no marker in a judged rule, short of 90%. Each new draw adds fewer
-  windows; about ten more were needed.
+* The sign-off run S13 fails the electrical check alone: two clock buffer
+  inputs under the setup queue's gated clock reach 0.1644 and 0.1602 ns of
+  slew at SS against 0.16 ns, on sign-off's extraction (the flow's own
+  checks pass them). Their driver, the tree's root buffer, drives a net some
+  55 um long to them; an upsize or a repeater in a routed ECO stage, then a
+  new sign-off run, is the next step (signoff/pending).
+* The release run (`--release`) was not run on F16, nor on F13 (release
+  1.3): it must follow a recording run, and the session ended after S13.
+* Placed cells: F16 has 140,126, 4.0% over the aim of 134,800 (F13: 138,640). Synthesis gives 3,337 more cells than for release 1.3.1's RTL, and the hold margin on the global routes adds hold cells there; the tree stage's setup repair is unchanged. Trial T3's sizing-only repair (132,361 on an earlier netlist) is not in the flow.
+* Reads of one group at changing slots in every cycle take its macros, so
+  its writes, and the beats behind them, wait for as long as the reads last
+  (test=attr_read_hold, alternating part: 28 to 33 cycles). A downstream must
+  not do so while it waits for a fragment whose header is held behind such a
+  beat, as the interface specification (Writes) says. Where the upstream
+  writes one beat a slot, always in one group, and the downstream releases
+  each slot by reading that beat, the writes and reads share the group's one
+  access a clock and the rate halves (0.517 points a clock). Both follow from
+  single-port macros with a fixed read latency.
+* Mutant survivor 102 (control): `~|match` stuck at 0 in group 0's
+  `macro_read` survives, because test=attr_read_buffered reads a buffered
+  beat over and over in group 5 only; the better test reads such a beat in
+  group 0 as well. Survivor 15 (`request_low`'s reset value) stands as
+  before. The mutant bars pass.
+* The rtl check rests 222 of its 111,407 compare points, in the lanes'
+  divider products, on random cycles, not a proof.
+* DRC: the sign-off draw judged 119 of the die's 594 windows on F16 with no
+  marker in a judged rule; more draws (`--seed`) were not run.
+* Clock skew on `clk` at SS is 69.8 ps by the project's script (52.3 ps on
+  F13); the port registers stay within 19.5 ps of the mean, inside the 35.5
+  ps window.
+* The hold repair on the global routes now takes a 3 ps margin, which adds
+  hold cells before the detailed route (2,460 against 851) so that the
+  routed repair's fit (877 against 1,261).
 * STATUS bit 1 shows a core reset that starts while bit 1 is still high from
   the one before as a dip and a short high, as the interface specification
-  now says (section Core reset); no transfer hangs and no read returns wrong
+  says (section Core reset); no transfer hangs and no read returns wrong
   data.
 * The hand-off timing models leave out the speed-up where two inputs of a
-  gate on one net switch together (up to 13 ps a gate on F13), as the block's
-  sign-off does; keep some hold margin at the top's inputs.
-* CI builds today's RTL through the whole flow (`make final`), not release
-  1.3.1's metal fix, which needs the repository's history; `make
-  signoff-eco` judges the fix. CI needs 30 GB of free disk and stops first
-  where it has less.
-
-Release 1.2 (`903a30c`, F12, runs S7 and R4) stays buildable: a clean clone
-rebuilt it with F12's MD5 sum at every stage (run F12v).
-
+  gate on one net switch together, as the block's sign-off does; keep some
+  hold margin at the top's inputs.
+* CI builds today's RTL through the whole flow (`make final`); release 1.3.1's
+  metal fix runs at commit `8acc840`. CI needs 30 GB of free disk and stops
+  first where it has less. The flow's detailed route of F16 took 22 minutes,
+  so CI runs longer than before.
 
 ## Documents
 
@@ -170,19 +161,19 @@ room (the layout takes several GB), or let make create it.
 
 | Command | Result |
 |---|---|
-| `make bench` | The twelve testbench runs in Verilator, with the workload's figures |
+| `make bench` | The seventeen testbench runs in Verilator, with the workload's and the attribute runs' figures |
 | `make unit-setup` | The setup unit's bench, with the clock-gate wrapper and its cell model in the file list |
 | `make synth` | The synthesized netlist, `build/synth/lpu.v` |
-| `make final` | The flow from floorplan to the final layout of today's RTL, a database and a DEF a stage (release 1.3's flow) |
+| `make final` | The flow from floorplan to the final layout, a database and a DEF a stage |
 | `make gds` | Its GDS |
-| `make eco` | Release 1.3.1: release 1.3's layout from commit `34baa85` in `build/base` (`make base`), then the metal fix in `build/eco`, with its GDS |
+| `make eco` | Release 1.3.1, at commit `8acc840`: release 1.3's layout from commit `34baa85` in `build/base` (`make base`), then the metal fix in `build/eco`, with its GDS |
 | `make equivalence` | Equivalence of a netlist with the RTL |
 | `make scan-shift`, `make xcheck` | The scan shift simulation and the four-state check after reset |
 | `make bus-plan` | The bus plan from the routed layout |
 | `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC for both modes and netlist |
 | `make handoff-selftest` | Each hand-off check run on a damaged copy of its view |
-| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S8 took 88 min at eight jobs after a 40 min build |
-| `make signoff-eco` | The same for release 1.3.1: `make eco`, then the sign-off command on `signoff/lpu_eco.toml` and the project's own scripts on `build/eco` |
+| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S13 took 72 min at eight jobs; F16's build took about 60 min |
+| `make signoff-eco` | The same for release 1.3.1, at commit `8acc840`: `make eco`, then the sign-off command on `signoff/lpu_eco.toml` and the project's own scripts on `build/eco` |
 | `make model` | The protocol models (outside CI) |
 | `make ci` | What CI runs |
 
