@@ -98,7 +98,7 @@ Open:
   55 um long to them; an upsize or a repeater in a routed ECO stage, then a
   new sign-off run, is the next step (signoff/pending).
 * The release run (`--release`) was not run on F16, nor on F13 (release
-  1.3): it must follow a recording run, and the session ended after S13.
+  1.3): it must follow a recording run, and it did not fit after S13.
 * Placed cells: F16 has 140,126, 4.0% over the aim of 134,800 (F13: 138,640). Synthesis gives 3,337 more cells than for release 1.3.1's RTL, and the hold margin on the global routes adds hold cells there; the tree stage's setup repair is unchanged. Trial T3's sizing-only repair (132,361 on an earlier netlist) is not in the flow.
 * Reads of one group at changing slots in every cycle take its macros, so
   its writes, and the beats behind them, wait for as long as the reads last
