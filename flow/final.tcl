@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 6_mend 1
+load_stage 6_reroute 1
 run_hook final
 
 # Fill the rows and join the new cells to the supplies

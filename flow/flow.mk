@@ -24,9 +24,10 @@ PNR_6_detour2 = $(PNR_DIR)/6_detour.odb $(PNR_DIR)/6_detour.rcx.spef flow/detour
 PNR_6_upsize = $(PNR_DIR)/6_detour2.odb flow/upsize.tcl
 PNR_6_pull = $(PNR_DIR)/6_upsize.odb $(PNR_DIR)/6_upsize.rcx.spef flow/pull.tcl flow/routed.tcl
 PNR_6_mend = $(PNR_DIR)/6_pull.odb $(PNR_DIR)/6_pull.rcx.spef flow/mend.tcl flow/detour.tcl flow/routed.tcl
-PNR_6_final = $(PNR_DIR)/6_mend.odb flow/final.tcl
+PNR_6_reroute = $(PNR_DIR)/6_mend.odb flow/reroute.tcl flow/routed.tcl
+PNR_6_final = $(PNR_DIR)/6_reroute.odb flow/final.tcl
 
-.PHONY: floorplan place cts groute route repair detour detour2 upsize pull mend final pnr FORCE
+.PHONY: floorplan place cts groute route repair detour detour2 upsize pull mend reroute final pnr FORCE
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.odb
 cts: $(PNR_DIR)/3_cts.odb
@@ -38,6 +39,7 @@ detour2: $(PNR_DIR)/6_detour2.odb
 upsize: $(PNR_DIR)/6_upsize.odb
 pull: $(PNR_DIR)/6_pull.odb
 mend: $(PNR_DIR)/6_mend.odb
+reroute: $(PNR_DIR)/6_reroute.odb
 final: $(PNR_DIR)/6_final.odb
 pnr: $(PNR_DIR)/6_final.gds
 
@@ -64,7 +66,8 @@ $(PNR_DIR)/6_detour2.md5: $(PNR_DIR)/6_detour.odb $(PNR_DIR)/6_detour.rcx.spef
 $(PNR_DIR)/6_upsize.md5: $(PNR_DIR)/6_detour2.odb
 $(PNR_DIR)/6_pull.md5: $(PNR_DIR)/6_upsize.odb $(PNR_DIR)/6_upsize.rcx.spef
 $(PNR_DIR)/6_mend.md5: $(PNR_DIR)/6_pull.odb $(PNR_DIR)/6_pull.rcx.spef
-$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_mend.odb
+$(PNR_DIR)/6_reroute.md5: $(PNR_DIR)/6_mend.odb
+$(PNR_DIR)/6_final.md5: $(PNR_DIR)/6_reroute.odb
 
 # Extract a routed stage with the open extractor for the repair after it
 OPENROAD ?= openroad
@@ -117,7 +120,7 @@ pnr-image:
 # Flow check on the routed layout, for CI
 # Slack and router violations may miss only where signoff/pending lists them under flow_setup_slack,
 # flow_hold_slack or flow_router_violations.
-FLOW_CHECK_STAGE ?= 6_mend
+FLOW_CHECK_STAGE ?= 6_reroute
 FLOW_CHECK_DRC ?= $(PNR_DIR)/$(FLOW_CHECK_STAGE).drc.rpt
 .PHONY: flow-check
 FLOW_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(PNR_DIR)/$(FLOW_CHECK_STAGE).def) \
