@@ -87,7 +87,8 @@ test=attr_read_buffered  Slots 10 and 27 read in turn in every cycle (group 5) w
                          and three more wait behind them, then slot 61's beat read
                          in every cycle for 1,600 cycles once its fragment is out,
                          while 24 points of group 5 are offered, each beat to be
-                         taken within 16 cycles
+                         taken within 16 cycles, then two buffered beats read in
+                         turn in each group
 test=status_idle         STATUS read in every ``hclk`` cycle at 1.25 ns while a point
                          of two words hands over to a read of its slot, the read
                          taken with the last word, a cycle before or a cycle after
@@ -126,6 +127,11 @@ offered after that waits 16 cycles, when a point is still missing after the
 with seed 1 showed the first two reads of A answered from the buffer while X
 and A were written, the next from the macros, and the rest from their held
 output.
+In every group g the run then reads slots 40 + g (X) and 61 + g (A) in turn in
+every cycle while their beats wait in the buffer and their points are out, and
+fails unless the group takes two more beats within 16 cycles of the first
+read, a check that was seen to fail once in each group on a copy of the RTL
+whose buffered reads take the macros.
 
 The attribute runs print these figures on the RTL with the two-entry group
 buffer:
