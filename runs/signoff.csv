@@ -17,20 +17,20 @@ lpu,bench_full_slot_prims_per_clock,0.1249
 lpu,bench_prims_per_clock,0.9916
 lpu,bench_status_idle_false_idle,0
 lpu,bench_status_idle_reads,1061
-lpu,cell_area_um2,22924.4
+lpu,cell_area_um2,22937.6
 lpu,core_area_um2,53565
 lpu,die_area_um2,56296.7
 lpu,die_aspect,5
 lpu,excepted_endpoints,308
 lpu,exceptions,10
-lpu,hold_slack_ns,0.00162
+lpu,hold_slack_ns,0.001132
 lpu,max_delays_ns,0.709
 lpu,period_ns,0.709
-lpu,power_mw,123.429
+lpu,power_mw,123.431
 lpu,setup_slack_ns,0.016974
 lpu,synth_cells,100617
 lpu,timed_endpoints,151467
-lpu,wire_length_um,1.95268e+06
+lpu,wire_length_um,1.95257e+06
 lpu_eco,bench_attr_read_latency,6
 lpu_eco,bench_frags_per_lane_clock,1
 lpu_eco,bench_ft_latency,3
