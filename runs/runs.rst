@@ -17,9 +17,10 @@ runs S7 and R4 judged. Release 1.3 is commit ``34baa85``, layout F13 with
 spare cells, which run S8 judged. Release 1.3.1 is commit ``8acc840``,
 layout F15: F13 with the readback fix and a hold delay made in metal from
 its spares (fix stage of ``3206ca8``), which runs S12 and R5 signed off.
-Release 1.4 is commit ``449471f``, layout F16, a new full layout of the
-RTL with the attribute write path mended, which run S13 judged (SIGNOFF FAIL
-on the electrical check alone); it is not signed off.
+Release 1.4 is commit ``71ff364``, layout F17: F16, a new full layout of
+the RTL of commit ``449471f`` with the attribute write path mended, with the
+reroute stage after the mend stage. Run S13 judged F16 (SIGNOFF FAIL on the
+electrical check alone), and runs S14 and R6 judged F17.
 
 .. list-table::
    :header-rows: 1
@@ -824,3 +825,33 @@ on the electrical check alone); it is not signed off.
      - SIGNOFF FAIL, 27 checks passed, electrical failed (two clock buffer slews at 0.1644 and 0.1602 ns); nine of nine own scripts pass
      - 68.1%
      - The attribute write path (release 1.4)
+   * - F17
+     - as F16, with the reroute stage
+     - gds
+     - +17.0 (flow check)
+     - 0
+     - +2.0
+     - 7% of the die
+     - 0 router markers at every routed stage
+     - 68.1%
+     - The reroute stage (release 1.4)
+   * - S14
+     - layout of F17, commit b79a16b
+     - whole sign-off with --record
+     - +17.0 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 28 checks; nine of nine own scripts pass
+     - 68.1%
+     - The reroute stage (release 1.4)
+   * - R6
+     - layout of F17, commit 71ff364
+     - release run (--release)
+     - +17.0 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - n/a
+     - SIGNOFF PASS, 29 checks, the record among them
+     - 68.1%
+     - The reroute stage (release 1.4)
