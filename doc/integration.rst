@@ -256,9 +256,9 @@ whole die, your own grid must not run M9 straps across the block.
 The static drop must stay within 2% of the supply on each rail, from your
 supply to the block's cell rails. Sign-off measured this block's own static
 drop, from its M9 straps to its cell rails, at 0.89% of the supply on VDD and
-0.78% on VSS on the final layout (run S13). That is the share of each rail's
+0.79% on VSS on the final layout (run R6). That is the share of each rail's
 2% budget that the block uses, so your grid, from the supply to the straps,
-must stay within 1.11 points on VDD and 1.22 points on VSS. The figures rest on
+must stay within 1.11 points on VDD and 1.21 points on VSS. The figures rest on
 the macros' power from their typical views and are estimates (section
 Estimates and limits).
 

@@ -334,13 +334,13 @@ Coverage and mutants
 --------------------
 
 The sign-off command's function checks pass on the RTL with the core reset
-flag:
+flag (run R6):
 
 ============================ ==================================================
 Check                        Result
 ============================ ==================================================
-Line coverage                100% (1,275 of 1,275)
-Branch coverage              97.5% (471 of 483)
+Line coverage                100% (1,307 of 1,307)
+Branch coverage              97.6% (482 of 494)
 Mutants over all modules     29 of 30 caught (96.7%), one more proved
                              equivalent and one set aside
 Mutants in control logic     20 of 20 caught
@@ -375,6 +375,11 @@ Table write clock inverted                  The write registers change on the
                                             see old or new data by the
                                             specification's rule
 =========================================== ==================================
+
+In run S13 a mutant with ``|match`` stuck at 0 in group 0's ``macro_read``
+survived, so that a read with a buffered copy took the macros, because no
+run read buffered beats in group 0. test=attr_write now reads two buffered
+beats in turn in every group and caught it in runs S14 and R6.
 
 A second draw of mutants (another seed) found one more gap, ``attr_idle``
 stuck high in the status idle, which the attr run now catches. Its other
