@@ -10,7 +10,7 @@ in this repository.
 
 ![Layout](doc/images/layout.png)
 
-*The layout of run F16, release 1.4 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges.*
+*The layout of run F17, release 1.4 (west on the left, 530.55 by 106.11 um): the attribute buffer's 32 macros in mirrored pairs along both long edges, the setup queue's macro in the north row at the middle, the line-state table at the south-west, and the fenced stations and group registers in the channel and beside the pins of both edges.*
 
 ## Releases
 
@@ -24,7 +24,7 @@ the commit is the name of record.
 | 1.2 | `903a30c` (figures from `e052fad`) | F12 | S7, R4 | Macro and setup stage clock gates, hold repair without padding, pull and mend stages; power 121.8 mW |
 | 1.3 | `34baa85` | F13 | S8 | 102 spare groups, M9 strap pairs moved off the macros' halos (VDD drop 0.80%), the east read station's valid register fenced (clk skew 52.3 ps) |
 | 1.3.1 | `8acc840` (fix stage of `3206ca8`) | F15 | S12, R5 | Metal-only fix on F13: the readback across a short core reset, and one hold delay, from spare cells; masks from V4 up unchanged; hand-off views timed as sign-off times them |
-| 1.4 | `449471f` (not signed off) | F16 | S13 | The attribute write path at one beat a clock to any group in any order, writes that go on while one slot is read over and over, STATUS bit 0 without the idle clock during a read; a new full layout |
+| 1.4 | `71ff364` | F17 | S14, R6 | The attribute write path at one beat a clock to any group in any order, writes that go on while one slot is read over and over, STATUS bit 0 without the idle clock during a read; a new full layout, with a reroute stage for clock nets that the router took round congestion |
 
 Each release builds from its own commit in a clean clone: `make gds` for 1.0 to 1.3 and 1.4 (run F12v rebuilt
 1.2 stage for stage), and `make eco` for 1.3.1, which builds release 1.3's layout from commit `34baa85` out of
@@ -35,71 +35,76 @@ and run as recorded at commit `8acc840`, whose RTL they were checked against.
 
 ## Status
 
-Release 1.4 is commit `449471f`, on layout F16: a new full layout of the
-RTL with three faults of the attribute write path and STATUS mended. Each
-group's write credits are counted at the write bus middle station, so one
-group takes a beat every clock in any order of slots and beat numbers; a
-read of a buffered beat or of the slot that the group's macros read last
-leaves the macros to the writes, so reads of one slot in every cycle stop no
-write; and the buffer's idle term counts the east read register, so STATUS
-bit 0 shows no idle clock while a read is in flight. The sign-off command
-on F16 with `--record` (run S13, `signoff run signoff/lpu.toml -D
-layout=build/pnr -j 8 --record`; the project's own scripts ran on the same
-layout from `make signoff` and `make handoff` at commit `1dd5e3d`, whose
-RTL and flow are those of `449471f`) gave **SIGNOFF FAIL with 27 checks passed and the electrical check failed on two clock buffer slews (see Open)**. The release run (`--release`) was not
-run on F16: the command refuses `--record` and `--release` in one run, and
-the release run, about 75 minutes, did not fit after the recording run.
-Release 1.3.1 (`8acc840`, S12, R5) stays the last signed-off release. All nine of the project's own scripts pass on F16, the bus plan among them. Timing through the SRAM
-macros rests on their typical-only views, derated by 10%, and is an
-estimate, as are power and static drop. The figures below come from commit
-`449471f` (S13 and the bench) and, for earlier releases, from the runs
-named. See [runs/runs.rst](runs/runs.rst) and its record The attribute write
-path (release 1.4).
+Release 1.4 is commit `71ff364`, on layout F17, and is signed off: the
+sign-off command gave **SIGNOFF PASS** with `--record` (run S14, `make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` at commit `b79a16b`, 28
+checks) and with `--release` (run R6, `signoff run signoff/lpu.toml -D
+layout=build/pnr -j 8 --release` at `71ff364`, 29 checks, the record of S14 among them). F17 is a new full layout of
+the RTL with three faults of the attribute write path and STATUS mended.
+Each group's write credits are counted at the write bus middle station, so
+one group takes a beat every clock in any order of slots and beat numbers;
+a read of a buffered beat or of the slot that the group's macros read last
+leaves the macros to the writes, so reads of one slot in every cycle stop
+no write; and the buffer's idle term counts the east read register, so
+STATUS bit 0 shows no idle clock while a read is in flight. The flow's new
+reroute stage routes again, alone, each clock net with a load over 90% of
+the slew limit: on F16 the root net of the setup queue's gated clock had
+taken 421.5 um of wire round congestion and failed sign-off's slew limit at
+two loads (run S13), and on F17 it takes 160.9 um. All nine of the
+project's own scripts pass on F17, in the same `make signoff`. Timing
+through the SRAM macros rests on their typical-only views, derated by 10%,
+and is an estimate, as are power and static drop. The figures below come
+from commit `71ff364` (S14, R6, the project's scripts on F17 and the bench)
+and, for earlier releases, from the runs named. See
+[runs/runs.rst](runs/runs.rst) and its records The attribute write path
+(release 1.4) and The reroute stage (release 1.4).
 
-| Target | Specification or aim | F13 (release 1.3) | F15 (release 1.3.1) | F16 (release 1.4) | Run |
+| Target | Specification or aim | F13 (release 1.3) | F15 (release 1.3.1) | F17 (release 1.4) | Run |
 |---|---|---|---|---|---|
-| Power at TT on the workload | at most 191.4 mW | 123.5 mW | 123.5 mW | 123.4 mW | S8, S12, S13 |
-| Standard cells' power (power less macros) | at most 65.9 mW | 62.6 mW | 62.6 mW | 62.5 mW | S8, S12, S13 |
-| Placed cells | at most 134,800 | **138,640** | 138,640 | **140,126** (missed, see Open) | S8, S12, S13 |
-| Static drop | 2% a rail | VDD 0.80%, VSS 0.98% | VDD 0.80%, VSS 0.98% | VDD 0.89%, VSS 0.78% | S8, S12, S13 |
-| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | setup +17.0 ps, hold +1.6 ps | S8, S12, S13 |
-| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S8, S12, S13 |
-| Port registers near the mean clock | within 35.5 ps | 19.1 ps | 19.1 ps | 19.5 ps | S8, S12, F16 (project's script) |
-| Clock insertion and skew (`clk`, project's script) | (reported) | SS 382.6 / 52.3 ps | as F13 | SS 388.6 to 458.4 ps, skew 69.8 ps | F13, F16 |
+| Power at TT on the workload | at most 191.4 mW | 123.5 mW | 123.5 mW | 123.4 mW | S8, S12, S14 |
+| Standard cells' power (power less macros) | at most 65.9 mW | 62.6 mW | 62.6 mW | 62.5 mW | S8, S12, R6 |
+| Placed cells | at most 134,800 | **138,640** | 138,640 | **140,348** (missed, see Open) | S8, S12, R6 |
+| Static drop | 2% a rail | VDD 0.80%, VSS 0.98% | VDD 0.80%, VSS 0.98% | VDD 0.89%, VSS 0.79% | S8, S12, R6 |
+| Core clock | 709 ps, SS, 5% OCV, 21/8 ps uncertainty | setup +17.6 ps, hold +2.0 ps | setup +18.7 ps, hold +2.0 ps | setup +17.0 ps, hold +1.1 ps | S8, S12, S14 |
+| Fabric clock, port budgets | 1250 ps, per interface | met | met | met | S8, S12, S14 |
+| Port registers near the mean clock | within 35.5 ps | 19.1 ps | 19.1 ps | 19.7 ps | S8, S12, F17 (project's script) |
+| Clock insertion and skew (`clk`, project's script) | (reported) | SS 382.6 / 52.3 ps | as F13 | SS 388.6 to 447.3 ps, skew 58.7 ps | F13, F17 |
 | Attribute read latency, feedthrough latency | at most 6, at most 4 | 6, 3 | 6, 3 | 6, 3 | bench |
 | Primitives, fragments, full-slot primitives a clock (workload) | at least 0.97, 0.97, 0.121 | 0.9921, 1.0000, 0.1249 | the same | 0.9916, 1.0000, 0.1249 | bench |
 | Points a clock, slots eight apart / random slots / random beats | at least 0.97 | 0.4329 / 0.9020 / 0.8982 | the same | 1.0000 / 0.9967 / 0.9960 | test=attr_rate |
 | Headers a clock with eight beats, beats of the next slots between | at least 0.121 | 0.1212 (0.1203 at seed 2) | the same | 0.1253 | test=attr_rate |
 | Worst wait of a beat while one slot is read in every cycle | a few cycles | 1,997 cycles | the same | 1 cycle | test=attr_read_hold |
 | STATUS reads showing idle while a point or a read is held | none | 4 of 1,044 | the same | 0 of 1,061 | test=status_idle |
-| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | as F13 | 100,651 synthesized | S13 |
-| Utilization, SLVT share | (reported), at most 35% | 67.8%, 12.0% | as F13 | 68.1%, 13.2% | F13, F16 |
-| Wire | (reported) | 1.958 m | 1.958 m | 1.953 m | S8, S12, S13 |
-| DRC, LVS | no marker beyond a stock block's | 0 judged markers on 119 windows; LVS passes | 0 judged markers on at least 380 of 594 windows | 0 judged markers on 119 windows; LVS passes | S8, S12, S13 |
-| Bus plan | every segment positive, every station member within its reach | missed (51.5 um, reach 50 um) | missed, as F13 | met | F13, S12, F16 |
-| Hand-off views | read back and agree with the layout | agree (written again) | agree | agree (slow 7.9 ps pessimistic at most) | S12, F16 |
+| Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | as F13 | 100,651 synthesized | S14 |
+| Utilization, SLVT share | (reported), at most 35% | 67.8%, 12.0% | as F13 | 68.1%, 13.2% | F13, F17 |
+| Wire | (reported) | 1.958 m | 1.958 m | 1.953 m | S8, S12, S14 |
+| DRC, LVS | no marker beyond a stock block's | 0 judged markers on 119 windows; LVS passes | 0 judged markers on at least 380 of 594 windows | 0 judged markers on 119 windows; LVS passes | S8, S12, S14 |
+| Bus plan | every segment positive, every station member within its reach | missed (51.5 um, reach 50 um) | missed, as F13 | met | F13, S12, F17 |
+| Hand-off views | read back and agree with the layout | agree (written again) | agree | agree (slow 7.9 ps pessimistic at most) | S12, F17 |
 
 Closed: the three faults of the attribute write path and STATUS, each with
 a bench test that fails on release 1.3.1's RTL and passes on release 1.4's
 (test=attr_rate, test=attr_read_hold, test=status_idle, run together with
 test=attr_read_buffered as test=attr_write in sign-off); two reviews of the
 change (Design review) and the group buffer model brought to it, with
-fourteen mutants each reported (Protocol models); the corrections of the
-interface specification and the integration notes; the bus plan on F16; the
-readback across a short core reset (release 1.3.1's fix, in the RTL since);
-the static drop and clock work of releases 1.2 and 1.3.
+fourteen mutants each reported (Protocol models); the two clock buffer slews
+of run S13, by the reroute stage (F17); S13's mutant survivor in group 0's
+`macro_read`, which test=attr_write now catches by reading two buffered
+beats in turn in every group (S14); the release run of release 1.4 (R6);
+the corrections of the interface specification and the integration notes;
+the bus plan; the readback across a short core reset (release 1.3.1's fix,
+in the RTL since); the static drop and clock work of releases 1.2 and 1.3.
 
 Open:
 
-* The sign-off run S13 fails the electrical check alone: two clock buffer
-  inputs under the setup queue's gated clock reach 0.1644 and 0.1602 ns of
-  slew at SS against 0.16 ns, on sign-off's extraction (the flow's own
-  checks pass them). Their driver, the tree's root buffer, drives a net some
-  55 um long to them; an upsize or a repeater in a routed ECO stage, then a
-  new sign-off run, is the next step (signoff/pending).
-* The release run (`--release`) was not run on F16, nor on F13 (release
-  1.3): it must follow a recording run, and it did not fit after S13.
-* Placed cells: F16 has 140,126, 4.0% over the aim of 134,800 (F13: 138,640). Synthesis gives 3,337 more cells than for release 1.3.1's RTL, and the hold margin on the global routes adds hold cells there; the tree stage's setup repair is unchanged. Trial T3's sizing-only repair (132,361 on an earlier netlist) is not in the flow.
+* The release run (`--release`) was never run on F13 (release 1.3), which
+  release 1.3.1 replaced.
+* Placed cells: F17 has 140,348, 4.1% over the aim of 134,800 (F13:
+  138,640). Synthesis gives 3,337 more cells than for release 1.3.1's RTL,
+  the hold margin on the global routes adds hold cells there, and the
+  reroute stage adds 222 hold buffers; the tree stage's setup repair is
+  unchanged. Trial T3's sizing-only repair (132,361 on an earlier netlist)
+  is not in the flow.
 * Reads of one group at changing slots in every cycle take its macros, so
   its writes, and the beats behind them, wait for as long as the reads last
   (test=attr_read_hold, alternating part: 28 to 33 cycles). A downstream must
@@ -109,21 +114,18 @@ Open:
   each slot by reading that beat, the writes and reads share the group's one
   access a clock and the rate halves (0.517 points a clock). Both follow from
   single-port macros with a fixed read latency.
-* Mutant survivor 102 (control): `~|match` stuck at 0 in group 0's
-  `macro_read` survives, because test=attr_read_buffered reads a buffered
-  beat over and over in group 5 only; the better test reads such a beat in
-  group 0 as well. Survivor 15 (`request_low`'s reset value) stands as
-  before. The mutant bars pass.
+* Mutant survivor 15 (`request_low`'s reset value) stands as before
+  (Verification, Coverage and mutants). The mutant bars pass.
 * The rtl check rests 222 of its 111,407 compare points, in the lanes'
   divider products, on random cycles, not a proof.
-* DRC: the sign-off draw judged 119 of the die's 594 windows on F16 with no
+* DRC: the sign-off draw judged 119 of the die's 594 windows on F17 with no
   marker in a judged rule; more draws (`--seed`) were not run.
-* Clock skew on `clk` at SS is 69.8 ps by the project's script (52.3 ps on
-  F13); the port registers stay within 19.5 ps of the mean, inside the 35.5
+* Clock skew on `clk` at SS is 58.7 ps by the project's script (52.3 ps on
+  F13); the port registers stay within 19.7 ps of the mean, inside the 35.5
   ps window.
 * The hold repair on the global routes now takes a 3 ps margin, which adds
-  hold cells before the detailed route (2,460 against 851) so that the
-  routed repair's fit (877 against 1,261).
+  hold cells before the detailed route (2,460 against 851), so that the
+  routed repair needs fewer (877 against 1,261) and its route closes.
 * STATUS bit 1 shows a core reset that starts while bit 1 is still high from
   the one before as a dip and a short high, as the interface specification
   says (section Core reset); no transfer hangs and no read returns wrong
@@ -133,8 +135,8 @@ Open:
   hold margin at the top's inputs.
 * CI builds today's RTL through the whole flow (`make final`); release 1.3.1's
   metal fix runs at commit `8acc840`. CI needs 30 GB of free disk and stops
-  first where it has less. The flow's detailed route of F16 took 22 minutes,
-  so CI runs longer than before.
+  first where it has less. The flow's detailed route took 22 minutes on F16,
+  and the reroute stage adds about three, so CI runs for about an hour.
 
 ## Documents
 
@@ -161,7 +163,7 @@ room (the layout takes several GB), or let make create it.
 
 | Command | Result |
 |---|---|
-| `make bench` | The seventeen testbench runs in Verilator, with the workload's and the attribute runs' figures |
+| `make bench` | The fifteen testbench runs in Verilator, with the workload's and the attribute runs' figures |
 | `make unit-setup` | The setup unit's bench, with the clock-gate wrapper and its cell model in the file list |
 | `make synth` | The synthesized netlist, `build/synth/lpu.v` |
 | `make final` | The flow from floorplan to the final layout, a database and a DEF a stage |
@@ -172,7 +174,7 @@ room (the layout takes several GB), or let make create it.
 | `make bus-plan` | The bus plan from the routed layout |
 | `make handoff` | The hand-off views: GDS, LEF, pin order, Liberty, SPEF, SDC for both modes and netlist |
 | `make handoff-selftest` | Each hand-off check run on a damaged copy of its view |
-| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S13 took 72 min at eight jobs; F16's build took about 60 min |
+| `make signoff` | The final layout from a clean checkout, then the sign-off command at six jobs (`SIGNOFF_JOBS`) with the project's own scripts beside it; the command's report follows theirs and stays in `build/signoff.log` (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Run S14 took 68 min at eight jobs; F17's build takes about 65 min |
 | `make signoff-eco` | The same for release 1.3.1, at commit `8acc840`: `make eco`, then the sign-off command on `signoff/lpu_eco.toml` and the project's own scripts on `build/eco` |
 | `make model` | The protocol models (outside CI) |
 | `make ci` | What CI runs |
