@@ -28,7 +28,12 @@ again alone, extracts once more and repairs setup and hold with a margin of
 3 ps, then routes what the repair touched. On F16's database it found the
 one net, routed it in 160.9 um and put in 222 hold buffers, with no router
 marker after either route. The stage runs in three minutes at six threads;
-run twice from the committed script, it wrote the same database.
+run twice from the committed script, it wrote the same database. F17 was
+built with synthesis at six threads (``THREADS=6``), the stages from the
+floorplan to the clock tree at eight router threads and the stages from the
+global route on at six (``PNR_THREADS``), since F16 was built again from its
+global route after the change there. Whether other counts give the same
+layout was not tried.
 
 ============================================ ============ ============
 Figure                                       F16          F17

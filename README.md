@@ -31,7 +31,9 @@ Each release builds from its own commit in a clean clone: `make gds` for 1.0 to 
 the repository's history (it needs the history, not a shallow clone) and then makes the fix. Release 1.4 is a
 full layout of changed RTL, so it needs no metal fix: the fix's scripts (`flow/eco.mk` and `flow/eco*`,
 `signoff/lpu_eco.toml`, the note [doc/eco.rst](doc/eco.rst)) stay in the tree, outside CI and `make signoff`,
-and run as recorded at commit `8acc840`, whose RTL they were checked against.
+and run as recorded at commit `8acc840`, whose RTL they were checked against. Release 1.4's layout F17 was built
+with `THREADS=6` for synthesis, `PNR_THREADS=8` from the floorplan to the clock tree and `PNR_THREADS=6` from the
+global route on (record The reroute stage (release 1.4)).
 
 ## Status
 
