@@ -355,7 +355,8 @@ clock.
      - medium
      - A read with a buffered copy takes it from the entry and leaves the
        macros to the buffer.
-     - ``test=attr_read_buffered``
+     - ``test=attr_read_buffered``, with reads of two buffered beats in
+       turn in every group
    * - The plan read as if an entry written into the macros could still
        answer a read later, when the station may already have refilled it,
        so a read would return another slot's beat.
