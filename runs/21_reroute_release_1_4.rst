@@ -112,5 +112,14 @@ placed cells (F16: 140,126), 62.5 mW in the standard cells of the 123.4 mW,
 and line and branch coverage of 100% (1,307 of 1,307) and 97.6% (482 of
 494).
 
-Not run: another DRC draw (``--seed``); the metal fix scripts of release
-1.3.1, which stay at commit ``8acc840``.
+DRC draws
+---------
+
+Runs D25 to D30 are ``signoff run signoff/lpu.toml -D layout=build/pnr
+--only drc --seed N --out ...`` on F17 for seeds 2 to 7. Each passed, with
+no marker in a judged rule (180,137 to 190,571 markers in the 18 to 20
+rules that stock blocks break too). ``scripts/drc_windows.py`` counts at
+least 365 distinct windows of the die's 594 over them and R6.
+
+Not run: the metal fix scripts of release 1.3.1, which stay at commit
+``8acc840``.

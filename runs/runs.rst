@@ -855,3 +855,13 @@ electrical check alone), and runs S14 and R6 judged F17.
      - SIGNOFF PASS, 29 checks, the record among them
      - 68.1%
      - The reroute stage (release 1.4)
+   * - D25 to D30
+     - layout of F17
+     - sign-off drc alone, seeds 2 to 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc passes each time; with R6 at least 365 of 594 windows
+     - n/a
+     - The reroute stage (release 1.4)

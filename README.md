@@ -80,7 +80,7 @@ and, for earlier releases, from the runs named. See
 | Size | about 85,000 cells, LANES 2 to 5 | 98,064 synthesized | as F13 | 100,651 synthesized | S14 |
 | Utilization, SLVT share | (reported), at most 35% | 67.8%, 12.0% | as F13 | 68.1%, 13.2% | F13, F17 |
 | Wire | (reported) | 1.958 m | 1.958 m | 1.953 m | S8, S12, S14 |
-| DRC, LVS | no marker beyond a stock block's | 0 judged markers on 119 windows; LVS passes | 0 judged markers on at least 380 of 594 windows | 0 judged markers on 119 windows; LVS passes | S8, S12, S14 |
+| DRC, LVS | no marker beyond a stock block's | 0 judged markers on 119 windows; LVS passes | 0 judged markers on at least 380 of 594 windows | 0 judged markers on at least 365 of 594 windows; LVS passes | S8, S12, S14, R6, D25 to D30 |
 | Bus plan | every segment positive, every station member within its reach | missed (51.5 um, reach 50 um) | missed, as F13 | met | F13, S12, F17 |
 | Hand-off views | read back and agree with the layout | agree (written again) | agree | agree (slow 7.9 ps pessimistic at most) | S12, F17 |
 
@@ -120,8 +120,9 @@ Open:
   (Verification, Coverage and mutants). The mutant bars pass.
 * The rtl check rests 222 of its 111,407 compare points, in the lanes'
   divider products, on random cycles, not a proof.
-* DRC: the sign-off draw judged 119 of the die's 594 windows on F17 with no
-  marker in a judged rule; more draws (`--seed`) were not run.
+* DRC: seven sign-off draws on F17 (R6 and seeds 2 to 7) judged at least
+  365 of the die's 594 windows with no marker in a judged rule; the rest
+  were not judged.
 * Clock skew on `clk` at SS is 58.7 ps by the project's script (52.3 ps on
   F13); the port registers stay within 19.7 ps of the mean, inside the 35.5
   ps window.
