@@ -39,8 +39,7 @@ layout was not tried.
 Figure                                       F16          F17
 ============================================ ============ ============
 Root net of the setup queue's gated clock    421.5 um     160.9 um
-Slew at its worst load, SS, sign-off's       164.4 ps     60.4 ps
-extraction
+Its worst load's slew, SS, sign-off's RC     164.4 ps     60.4 ps
 Worst slew in the design, SS                 164.4 ps     136.0 ps
 Hold buffers added after the mend stage      0            222
 Flow check, setup at SS / hold at FF         +17.0 /      +17.0 /
