@@ -32,8 +32,9 @@ run twice from the committed script, it wrote the same database. F17 was
 built with synthesis at six threads (``THREADS=6``), the stages from the
 floorplan to the clock tree at eight router threads and the stages from the
 global route on at six (``PNR_THREADS``), since F16 was built again from its
-global route after the change there. Whether other counts give the same
-layout was not tried.
+global route after the change there. A clean clone of commit ``15569d8``
+built by ``.ci/run`` at the default four threads wrote the same final DEF
+(SHA-256 ``37ea76ba3ee5...``) and the same netlist.
 
 ============================================ ============ ============
 Figure                                       F16          F17

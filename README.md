@@ -33,7 +33,8 @@ full layout of changed RTL, so it needs no metal fix: the fix's scripts (`flow/e
 `signoff/lpu_eco.toml`, the note [doc/eco.rst](doc/eco.rst)) stay in the tree, outside CI and `make signoff`,
 and run as recorded at commit `8acc840`, whose RTL they were checked against. Release 1.4's layout F17 was built
 with `THREADS=6` for synthesis, `PNR_THREADS=8` from the floorplan to the clock tree and `PNR_THREADS=6` from the
-global route on (record The reroute stage (release 1.4)).
+global route on (record The reroute stage (release 1.4)); a clean clone built at the default four threads wrote
+the same final DEF and netlist.
 
 ## Status
 
